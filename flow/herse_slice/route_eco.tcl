@@ -152,8 +152,9 @@ if {$touched > 0} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   # An ECO route can stop on a pin without access point (DRT-1231) on a net
-  # that the repair did not touch. That net's wires go too, and the route
-  # runs again.
+  # that the repair did not touch. That net's wires go too, and the detailed
+  # route runs again on the guides that the global route above gave every
+  # net; a second global route would plan the whole block again.
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
@@ -180,7 +181,6 @@ if {$touched > 0} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    global_route
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }

@@ -7,7 +7,12 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HERSE_ROOT)/flow/common/scan_stitch.tcl
-export POST_RESIZE_TCL = $(HERSE_ROOT)/flow/common/place_repair.tcl
+export POST_RESIZE_TCL = $(HERSE_ROOT)/flow/herse_top/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(HERSE_ROOT)/flow/common/post_place.tcl
 export SLVT_SWAP_MARGIN_PS = 60
 export SLVT_TARGET_PCT = 22
+
+# A cloned gate takes its original's hierarchical name behind a prefix, and
+# the SPEF writer leaves the slashes in it unescaped, so the cloned clock gate
+# and its nets lost their parasitics in every later session (STA-1650).
+export SKIP_GATE_CLONING = 1
