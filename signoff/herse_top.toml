@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 slice = "build/flow/herse_slice/views"
+results = "build/flow/herse_top/results/asap7/herse_top/base"
 
 [files]
-synth = "build/flow/herse_top/results/asap7/herse_top/base/1_2_yosys.v"
-odb = "build/flow/herse_top/results/asap7/herse_top/base/6_final.odb"
-gds = "build/flow/herse_top/results/asap7/herse_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
