@@ -253,7 +253,7 @@ Top units
 
 Column k of the spine drives slices k (north row) and k + 4 (south row) from its column register. The slices run in lockstep, so only slice 0's ``cfg_unit_done`` is used. The loaded flags of all eight slices are registered in the spine and combined there (all loaded, any loaded).
 
-The bridge releases the core reset at the west end, and the top registers it once before it spreads to its units, so they leave reset one cycle after the bridge. The slices' ``rst_n`` then passes one flop in the spine and one flop per slice, both in the top, so a slice leaves reset two cycles after the top's units. ``s_axis_feat_tready`` can rise one cycle after the slices have left reset. The stream handshakes (``s_axis_feat_tready`` and ``m_axis_hid_tvalid``) are gated by a second ``herse_reset_sync`` at the east end, which asserts with ``rst_core_n`` and does not wait for the pipelined reset.
+The bridge releases the core reset at the west end, and the top registers it once before it spreads to its units, so they leave reset one cycle after the bridge. The slices' ``rst_n`` then passes one flop per column in the spine and one flop per slice, both in the top, so a slice leaves reset two cycles after the top's units. These copies carry the ``keep`` attribute, because synthesis would otherwise merge them into one flop whose net spans the die. ``s_axis_feat_tready`` can rise one cycle after the slices have left reset. The stream handshakes (``s_axis_feat_tready`` and ``m_axis_hid_tvalid``) are gated by a second ``herse_reset_sync`` at the east end, which asserts with ``rst_core_n`` and does not wait for the pipelined reset.
 
 BIST and a configuration packet each pulse ``tiles_clear`` in the tile fetch engine. A configuration packet also pulses ``cfg_clear`` at every slice, and BIST pulses ``cfg_bist_start``, which drops the slices' tiles as well.
 
@@ -262,9 +262,13 @@ Activation SRAMs and the refill
 
 Each column's 256x256 SRAM holds slots ``8k`` to ``8k + 7``, 32 rows a slot: rows 0 to 15 the input half and rows 16 to 31 the hidden half. A row carries 32 columns, so the sequencer reads one row every ``256 / ACT_W`` words (16 at 8 lanes) into the row register, which is the gather stage ahead of the broadcast register. The port of a column serves broadcast reads first, then refill writes, then frame writes. Refill and frame writes share one write bus across the four columns, so a frame write also waits while the refill writes any column.
 
-Because that bus spans the spine, a read or write reaches the SRAM one cycle after it was issued. Each column registers the address and enables of its functional accesses next to its SRAM. At most one write is granted a cycle, so a single write-data register serves all four columns, and its output has the whole next cycle to cross the spine. For a broadcast read the extra cycle lies ahead of the row register and the broadcast register, so it adds to the latency of the first word of a pass but not to the fixed four cycles from the broadcast register to the MAC operands. BIST bypasses the address register and puts its pattern on the write-data bus behind the register, so its accesses keep the wrapper's timing.
+Because that bus spans the spine, a read or write reaches the SRAM one cycle after it was issued. Each column registers the address, enables and write data of its functional accesses next to its SRAM, so the bus has a whole cycle to cross the spine and every data pin of the macro is driven by a register beside it. The write-data register of a column loads the bus whenever a refill or frame write names that column, granted or not, which is enough because the SRAM only uses it in the cycle after a grant. For a broadcast read the extra cycle lies ahead of the row register and the broadcast register, so it adds to the latency of the first word of a pass but not to the fixed four cycles from the broadcast register to the MAC operands.
+
+BIST bypasses the access registers, so its accesses keep the wrapper's timing. Its write data must still come from a register at the column. The March background of an access is one bit ``b`` (the word is ``0101...`` XOR ``b`` in every bit), and in March C- every write has the opposite ``b`` of the cycle before it: that cycle is the read of the same address, or in the first element the write of the previous address. The one exception is the first write, which follows the idle cycle in which the select rises, and there ``b`` stays 0. Each column therefore registers ``b XOR bist_ce`` from the engine every cycle and a copy of its BIST select, and builds the pattern from them. For example, in element 1 the read of address 6 has ``b = 0``, so the register holds 1 for the write of address 6 in the next cycle. The pass bits do not change, since the macro sees the same accesses in the same cycles as before.
 
 The refill reads hidden rows through one lane of state requests. The lane works on one slice at a time, eight reads to a slice, and moves on to the next slice once all eight have been answered, so the answers arrive in order. Its queue holds four answers, as many as a slice takes requests, and a read is issued only when the queue has room for its answer. At a full batch the boundary takes about 6,200 cycles this way (``workload`` run), well inside the 10,486 that the throughput goal leaves for it. Result packets are built straight from the refill: every two hidden-row reads leave as one 128-bit result beat, after a header, while the four reads of an activation row are written to the SRAM.
+
+``herse_state_access`` takes back a slice's credit one cycle after ``st_rsp_valid``, not in the same cycle. That output comes from the far side of the die, and taking it straight into the grant put it in front of clock-gate enables at the west end. A slice is therefore held to four requests in every six to seven cycles. The state mover reaches the port through a two-word buffer whose ``sa_req_ready`` is the spare word being free, so the ready depends on neither ``sa_req_valid`` nor the slices' answers and a request is taken on valid and ready. A request waits one cycle more in that buffer. The state mover still keeps its requests on one slice until all their answers are in, which is what keeps its answers in order, so the buffer needs no check of its own.
 
 Memory requests between the core side and the bridge
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -310,7 +314,7 @@ plus ``noc_ready`` (level, core domain): the NoC side is out of reset, its FIFOs
    * - write bursts on the AXI4 port
      - 16 in the master and 16 write tags in the state mover
 
-The read-data FIFO pops into its output stage whenever the stage's spare word is free, so its read pointer never waits for ``rd_data_ready``, which is decided across the spine. The stage drops its words whenever the core side stops, as the FIFO does. The core side sees the bridge through the register ``core_run`` alone, because these levels spread over the spine within a cycle. ``noc_ready`` is ``core_run`` itself, and the valids and readies of the four channels are qualified by it rather than by the synchronized reset. ``core_run`` is high from the end of a handshake round to the next request.
+The read-data FIFO pops into its output stage whenever the stage's spare word is free, so its read pointer never waits for ``rd_data_ready``, which is decided across the spine. The clock gates of that stage depend on ``rd_data_ready``, and they capture their enables early, so ``rd_data_ready`` is kept to a choice between registers of the tile loader and the state mover by the kind of the burst at the head. The state mover takes a fill beat into a held register of its own when the register is empty, and only then writes its four words to the slices, so the slices' state ports do not reach the bridge. A fill beat takes five cycles at best this way instead of four. The stage drops its words whenever the core side stops, as the FIFO does. The core side sees the bridge through the register ``core_run`` alone, because these levels spread over the spine within a cycle. ``noc_ready`` is ``core_run`` itself, and the valids and readies of the four channels are qualified by it rather than by the synchronized reset. ``core_run`` is high from the end of a handshake round to the next request.
 
 The master presents every write as one beat, with AW and W raised in the same cycle from one request, and holds each until its own handshake. A write beat is therefore never left unpresented, and ``m_axi_wstrb`` is always all ones.
 

@@ -56,7 +56,7 @@ module herse_act_broadcast
   input  logic                            bist_ce,
   input  logic                            bist_we,
   input  logic [7:0]                      bist_addr,
-  input  logic [255:0]                    bist_wdata,
+  input  logic                            bist_pattern,
   output logic [255:0]                    bist_rdata,
 
   // column registers to the slices
@@ -144,10 +144,6 @@ module herse_act_broadcast
   logic [3:0]        read_valid;
   logic [3:0][255:0] ram_rdata;
   logic [255:0]      write_data;
-  logic              write_load;
-  logic              write_clk;
-  logic [255:0]      write_register;
-  logic [255:0]      ram_wdata;
 
   always_comb begin
     if (refill_write_valid) begin
@@ -156,24 +152,6 @@ module herse_act_broadcast
       write_data = frame_write_data;
     end
   end
-
-  // One write is granted a cycle at most, so one register holds the write data for
-  // all four columns, and it drives the bus across the spine for a whole cycle. The
-  // SRAM under test takes the BIST pattern from the same bus.
-  assign write_load = refill_write_valid || (frame_write_valid && frame_write_ready);
-
-  herse_clock_gate u_write_gate (
-    .clk      (clk),
-    .enable   (write_load),
-    .test_mode(test_mode),
-    .gclk     (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_register <= write_data;
-  end
-
-  assign ram_wdata = (bist_sel != 4'd0) ? bist_wdata : write_register;
 
   for (genvar k = 0; k < 4; k++) begin : g_column
     assign read_valid[k] = word_valid && (word_index[WORD_BITS-1:0] == '0) && (word_slot[4:3] == 2'(k));
@@ -190,11 +168,12 @@ module herse_act_broadcast
       .frame_valid (frame_write_valid && (frame_write_slot[4:3] == 2'(k))),
       .frame_addr  ({frame_write_slot[2:0], 1'b0, frame_write_row}),
       .frame_ready (column_ready[k]),
-      .ram_wdata   (ram_wdata),
+      .write_data  (write_data),
       .bist_sel    (bist_sel[k]),
       .bist_ce     (bist_ce),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),
+      .bist_pattern(bist_pattern),
       .ram_rdata   (ram_rdata[k])
     );
   end

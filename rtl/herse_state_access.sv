@@ -3,8 +3,8 @@
 // which client each answer belongs to. Every slice port has its own command register,
 // so the refill lanes and the fetch engine (client B) issue to different slices in the
 // same cycle. On one slice the lanes come first, the one whose answers the refill needs
-// next ahead of the other. Only client B writes, so the write data register is shared.
-// Every client keeps its requests on one slice at a time, so its answers reach it in order.
+// next ahead of the other. Client B enters through a two-entry buffer whose ready is a
+// register, and it keeps its requests on one slice until their answers are in.
 module herse_state_access
   import herse_pkg::*;
 #(
@@ -47,18 +47,82 @@ module herse_state_access
   localparam int OWNER_W = $clog2(LANES_USED + 1);
   localparam logic [OWNER_W-1:0] OWNER_B = OWNER_W'(LANES_USED);
 
-  // client B stays on one slice until its answers are in
-  logic [2:0] b_slice;
-  logic [2:0] b_outstanding;
-  logic       b_allowed;
-  logic       b_answer;
-
-  assign b_allowed = (b_outstanding == 3'd0) || (sa_req_slice == b_slice);
+  // client B buffer, head and spare
+  logic        b_take;
+  logic        b_issue;
+  logic        b_head_valid;
+  logic        b_head_load;
+  logic        b_head_clk;
+  logic [2:0]  b_head_slice;
+  logic [1:0]  b_head_op;
+  logic [7:0]  b_head_addr;
+  logic [5:0]  b_head_unit;
+  logic [63:0] b_head_wdata;
+  logic        b_spare_valid;
+  logic        b_spare_load;
+  logic        b_spare_clk;
+  logic [2:0]  b_spare_slice;
+  logic [1:0]  b_spare_op;
+  logic [7:0]  b_spare_addr;
+  logic [5:0]  b_spare_unit;
+  logic [63:0] b_spare_wdata;
+  logic        b_answer;
 
   logic [SLICES-1:0] b_hit;
 
-  // per-slice choice, credit and owner list; an answer leaves the slice three cycles
-  // after its queue entry is freed, so a slot is free again in the cycle the answer arrives
+  // The ready is the spare word being free, so it depends on neither the request nor
+  // the slices' answers, which arrive late from across the die.
+  assign sa_req_ready = !b_spare_valid;
+  assign b_take = sa_req_valid && sa_req_ready;
+  assign b_head_load = (b_issue && b_spare_valid) || (b_take && (b_issue || !b_head_valid));
+  assign b_spare_load = b_take && b_head_valid && !b_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_head_valid <= 1'b0;
+      b_spare_valid <= 1'b0;
+    end else if (b_issue) begin
+      b_head_valid <= b_spare_valid || b_take;
+      b_spare_valid <= 1'b0;
+    end else if (!b_head_valid) begin
+      b_head_valid <= b_take;
+    end else begin
+      b_spare_valid <= b_spare_valid || b_take;
+    end
+  end
+
+  herse_clock_gate u_b_head_gate (
+    .clk      (clk),
+    .enable   (b_head_load),
+    .test_mode(test_mode),
+    .gclk     (b_head_clk)
+  );
+
+  herse_clock_gate u_b_spare_gate (
+    .clk      (clk),
+    .enable   (b_spare_load),
+    .test_mode(test_mode),
+    .gclk     (b_spare_clk)
+  );
+
+  always_ff @(posedge b_head_clk) begin
+    b_head_slice <= b_spare_valid ? b_spare_slice : sa_req_slice;
+    b_head_op <= b_spare_valid ? b_spare_op : sa_req_op;
+    b_head_addr <= b_spare_valid ? b_spare_addr : sa_req_addr;
+    b_head_unit <= b_spare_valid ? b_spare_unit : sa_req_unit;
+    b_head_wdata <= b_spare_valid ? b_spare_wdata : sa_req_wdata;
+  end
+
+  always_ff @(posedge b_spare_clk) begin
+    b_spare_slice <= sa_req_slice;
+    b_spare_op <= sa_req_op;
+    b_spare_addr <= sa_req_addr;
+    b_spare_unit <= sa_req_unit;
+    b_spare_wdata <= sa_req_wdata;
+  end
+
+  // Per-slice choice, credit and owner list. The credit of an answer comes back a cycle
+  // after st_rsp_valid, which keeps that late slice output out of the grants.
   logic [SLICES-1:0]                 grant_b;
   logic [SLICES-1:0][OWNER_W-1:0]    rsp_owner;
   logic [LANES_USED-1:0][SLICES-1:0] lane_grant;
@@ -75,11 +139,12 @@ module herse_state_access
     logic [7:0]            command_addr;
     logic [5:0]            command_unit;
     logic [2:0]            credit_used;
+    logic                  credit_return;
     logic [OWNER_W-1:0]    owner_list [4];
     logic [1:0]            owner_write;
     logic [1:0]            owner_read;
 
-    assign has_credit = (credit_used != 3'd4) || st_rsp_valid[s];
+    assign has_credit = (credit_used != 3'd4);
 
     always_comb begin
       grant_lane = '0;
@@ -99,7 +164,7 @@ module herse_state_access
       end
     end
 
-    assign grant_b[s] = has_credit && !lane_wants && sa_req_valid && b_allowed && (sa_req_slice == 3'(s));
+    assign grant_b[s] = has_credit && !lane_wants && b_head_valid && (b_head_slice == 3'(s));
     assign issue = (|grant_lane) || grant_b[s];
     assign rsp_owner[s] = owner_list[owner_read];
 
@@ -110,11 +175,13 @@ module herse_state_access
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_used <= 3'd0;
+        credit_return <= 1'b0;
         owner_write <= 2'd0;
         owner_read <= 2'd0;
         st_req_valid[s] <= 1'b0;
       end else begin
-        credit_used <= credit_used + 3'(issue) - 3'(st_rsp_valid[s]);
+        credit_used <= credit_used + 3'(issue) - 3'(credit_return);
+        credit_return <= st_rsp_valid[s];
         if (issue) begin
           owner_write <= owner_write + 2'd1;
         end
@@ -140,9 +207,9 @@ module herse_state_access
     );
 
     always_ff @(posedge command_clk) begin
-      command_op <= lane_wants ? ST_READ_H : sa_req_op;
-      command_addr <= lane_wants ? lane_addr : sa_req_addr;
-      command_unit <= lane_wants ? 6'd0 : sa_req_unit;
+      command_op <= lane_wants ? ST_READ_H : b_head_op;
+      command_addr <= lane_wants ? lane_addr : b_head_addr;
+      command_unit <= lane_wants ? 6'd0 : b_head_unit;
     end
 
     assign st_req_op[s] = command_op;
@@ -154,20 +221,20 @@ module herse_state_access
     assign lane_req_ready[i] = |lane_grant[i];
   end
 
-  assign sa_req_ready = |grant_b;
+  assign b_issue = |grant_b;
 
   // write data, from client B alone
   logic wdata_clk;
 
   herse_clock_gate u_wdata_gate (
     .clk      (clk),
-    .enable   (sa_req_ready),
+    .enable   (b_issue),
     .test_mode(test_mode),
     .gclk     (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    st_req_wdata <= sa_req_wdata;
+    st_req_wdata <= b_head_wdata;
   end
 
   // answers
@@ -205,14 +272,8 @@ module herse_state_access
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_slice <= 3'd0;
-      b_outstanding <= 3'd0;
       sa_rsp_valid <= 1'b0;
     end else begin
-      b_outstanding <= b_outstanding + 3'(sa_req_ready) - 3'(b_answer);
-      if (sa_req_ready) begin
-        b_slice <= sa_req_slice;
-      end
       sa_rsp_valid <= b_answer;
     end
   end

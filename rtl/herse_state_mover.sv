@@ -220,6 +220,9 @@ module herse_state_mover
   logic              fill_error;
   logic [5:0]        fill_beat;
   logic [1:0]        fill_word;
+  logic              fill_held;
+  logic              fill_held_clk;
+  logic [255:0]      fill_held_data;
   logic [4:0]        look_count;
   logic              look_hit;
   logic [15:0]       fill_count;
@@ -824,7 +827,7 @@ module herse_state_mover
   // fill requests the matching writes
   always_comb begin
     sa_req_valid = reader_ok || fill_ok;
-    sa_req_wdata = fill_data[64*fill_word +: 64];
+    sa_req_wdata = fill_held_data[64*fill_word +: 64];
     if (choose_fill) begin
       sa_req_slice = fill_slice;
       if (fill_beat[5]) begin
@@ -854,11 +857,15 @@ module herse_state_mover
   // fill: wait for spills to the same state base, read the area in two
   // bursts and write it back four words a beat
 
+  // A state beat is taken into the held register before its words go to port B, so the
+  // ready to the bridge is a register and the bridge's read-data gates see nothing of
+  // port B. The completion word is checked as it is taken.
+
   assign fill_hbeat = fill_beat[3:0];
   assign fill_slice = fill_beat[5] ? fill_hbeat[3:1] : fill_beat[4:2];
-  assign fill_want = (fill_state == F_DATA) && fill_data_valid && (fill_beat != 6'(BEATS));
-  assign fill_take = (fill_state == F_DATA) && fill_data_valid && fill_data_ready;
-  assign fill_data_ready = (fill_state == F_DATA) && ((fill_beat == 6'(BEATS)) || (fill_grant && fill_word == 2'd3));
+  assign fill_want = (fill_state == F_DATA) && fill_held;
+  assign fill_data_ready = (fill_state == F_DATA) && !fill_held;
+  assign fill_take = fill_data_valid && fill_data_ready;
   assign fill_req_valid = noc_ready && ((fill_state == F_REQ_C) || (fill_state == F_REQ_H));
   assign fill_req_addr = {fill_base, fill_area, fill_state == F_REQ_H, 10'd0};
   assign fill_req_len = (fill_state == F_REQ_H) ? 8'd16 : 8'd31;
@@ -875,6 +882,7 @@ module herse_state_mover
       fill_word <= '0;
       fill_beat <= '0;
       fill_error <= 1'b0;
+      fill_held <= 1'b0;
       look_count <= '0;
     end else begin
       case (fill_state)
@@ -894,6 +902,7 @@ module herse_state_mover
           fill_word <= '0;
           fill_beat <= '0;
           fill_error <= 1'b0;
+          fill_held <= 1'b0;
           if (fill_req_take) begin
             fill_state <= F_REQ_H;
           end
@@ -907,17 +916,23 @@ module herse_state_mover
         end
         F_DATA: begin
           if (!noc_ready) begin
+            fill_held <= 1'b0;
             fill_state <= F_REQ_C;
           end else begin
             if (fill_grant) begin
               fill_word <= fill_word + 2'd1;
+              if (fill_word == 2'd3) begin
+                fill_held <= 1'b0;
+                fill_beat <= fill_beat + 6'd1;
+              end
             end
             if (fill_take) begin
-              fill_beat <= fill_beat + 6'd1;
               fill_error <= fill_error || fill_data_error;
               if (fill_beat == 6'(BEATS)) begin
                 fill_error <= fill_error || fill_data_error || (fill_data[71:64] != 8'hA5);
                 fill_state <= F_WAIT;
+              end else begin
+                fill_held <= 1'b1;
               end
             end
           end
@@ -947,6 +962,18 @@ module herse_state_mover
     fill_slot <= scan;
     fill_base <= scan_base;
     fill_area <= scan_latest;
+  end
+
+  // the held register follows the read data until a beat is taken
+  herse_clock_gate u_fill_held_gate (
+    .clk      (clk),
+    .enable   (fill_data_ready),
+    .test_mode(test_mode),
+    .gclk     (fill_held_clk)
+  );
+
+  always_ff @(posedge fill_held_clk) begin
+    fill_held_data <= fill_data;
   end
 
   always_ff @(posedge clk) begin

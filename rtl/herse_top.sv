@@ -153,14 +153,25 @@ module herse_top
     .rst_out_n(port_rst_n)
   );
 
-  // slice reset through the spine, and the stream opens one cycle after the slices leave it
-  logic              spine_rst_n;
+  // Slice reset through the spine, and the stream opens one cycle after the slices leave
+  // it. Each column has its own spine flop and each slice its own flop after that, so no
+  // reset net spans the die. The copies are kept, because synthesis would merge them.
+  logic [3:0]        spine_rst_n;
   logic [SLICES-1:0] slice_rst_n;
   logic              slices_ready;
 
-  always_ff @(posedge clk) begin
-    spine_rst_n <= rst_n;
-    slice_rst_n <= {SLICES{spine_rst_n}};
+  for (genvar k = 0; k < 4; k++) begin : g_spine_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      spine_rst_n[k] <= rst_n;
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= spine_rst_n[s % 4];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -488,7 +499,7 @@ module herse_top
   logic                          ram_bist_ce;
   logic                          ram_bist_we;
   logic [7:0]                    ram_bist_addr;
-  logic [255:0]                  ram_bist_wdata;
+  logic                          ram_bist_pattern;
   logic [255:0]                  ram_rdata;
   logic [3:0]                    column_valid;
   logic [3:0][ACT_W-1:0]         column_data;
@@ -541,7 +552,7 @@ module herse_top
     .bist_ce          (ram_bist_ce),
     .bist_we          (ram_bist_we),
     .bist_addr        (ram_bist_addr),
-    .bist_wdata       (ram_bist_wdata),
+    .bist_pattern     (ram_bist_pattern),
     .bist_rdata       (ram_rdata),
     .act_valid        (column_valid),
     .act_data         (column_data),
@@ -658,7 +669,7 @@ module herse_top
     .bist_ce     (ram_bist_ce),
     .bist_we     (ram_bist_we),
     .bist_addr   (ram_bist_addr),
-    .bist_wdata  (ram_bist_wdata),
+    .bist_pattern(ram_bist_pattern),
     .ram_rdata   (ram_rdata),
     .slice_start (slice_bist_start),
     .slice_done  (slice_bist_done),

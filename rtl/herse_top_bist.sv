@@ -17,7 +17,7 @@ module herse_top_bist
   output logic                   bist_ce,
   output logic                   bist_we,
   output logic [7:0]             bist_addr,
-  output logic [255:0]           bist_wdata,
+  output logic                  bist_pattern,
   input  logic [255:0]           ram_rdata,
 
   // slices
@@ -48,6 +48,9 @@ module herse_top_bist
   logic              march_sel;
   logic [3:0]        ram_pass;
   logic [SLICES-1:0] slice_seen_low;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [255:0]      march_wdata;
+  // verilator lint_on UNUSEDSIGNAL
 
   // the activation broadcast selects the SRAM under test onto ram_rdata
   assign bist_column = ram;
@@ -64,9 +67,13 @@ module herse_top_bist
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
     .bist_addr (bist_addr),
-    .bist_wdata(bist_wdata),
+    .bist_wdata(march_wdata),
     .rdata     (ram_rdata)
   );
+
+  // The March background is one bit and its inverse, so the columns take bit 1 alone
+  // and rebuild the word next to their SRAMs.
+  assign bist_pattern = march_wdata[1];
 
   // only the SRAM under test leaves functional mode
   for (genvar k = 0; k < 4; k++) begin : g_select
