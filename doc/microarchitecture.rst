@@ -264,7 +264,7 @@ Each column's 256x256 SRAM holds slots ``8k`` to ``8k + 7``, 32 rows a slot: row
 
 Because that bus spans the spine, a read or write reaches the SRAM one cycle after it was issued. Each column registers the address, enables and write data of its functional accesses next to its SRAM, so the bus has a whole cycle to cross the spine and every data pin of the macro is driven by a register beside it. The write-data register of a column loads the bus whenever a refill or frame write names that column, granted or not, which is enough because the SRAM only uses it in the cycle after a grant. For a broadcast read the extra cycle lies ahead of the row register and the broadcast register, so it adds to the latency of the first word of a pass but not to the fixed four cycles from the broadcast register to the MAC operands.
 
-BIST bypasses the access registers, so its accesses keep the wrapper's timing. Its write data must still come from a register at the column. The March background of an access is one bit ``b`` (the word is ``0101...`` XOR ``b`` in every bit), and in March C- every write has the opposite ``b`` of the cycle before it: that cycle is the read of the same address, or in the first element the write of the previous address. The one exception is the first write, which follows the idle cycle in which the select rises, and there ``b`` stays 0. Each column therefore registers ``b XOR bist_ce`` from the engine every cycle and a copy of its BIST select, and builds the pattern from them. For example, in element 1 the read of address 6 has ``b = 0``, so the register holds 1 for the write of address 6 in the next cycle. The pass bits do not change, since the macro sees the same accesses in the same cycles as before.
+BIST bypasses the access registers, so its accesses keep the wrapper's timing. Its write data must still come from a register at the column. The March background of an access is one bit ``b`` (the word is ``0101...`` XOR ``b`` in every bit), and in March C- every write has the opposite ``b`` of the cycle before it: that cycle is the read of the same address, or in the first element the write of the previous address. The one exception is the first write, which follows the idle cycle in which the select rises, and there ``b`` stays 0. While a BIST select is high the write bus therefore carries the pattern of ``b XOR bist_ce``, and the column under test loads it into its write-data register every cycle. For example, in element 1 the read of address 6 has ``b = 0``, so the register holds the pattern of ``b = 1`` for the write of address 6 in the next cycle. The pass bits do not change, since the macro sees the same accesses in the same cycles as before.
 
 The refill reads hidden rows through one lane of state requests. The lane works on one slice at a time, eight reads to a slice, and moves on to the next slice once all eight have been answered, so the answers arrive in order. Its queue holds four answers, as many as a slice takes requests, and a read is issued only when the queue has room for its answer. At a full batch the boundary takes about 6,200 cycles this way (``workload`` run), well inside the 10,486 that the throughput goal leaves for it. Result packets are built straight from the refill: every two hidden-row reads leave as one 128-bit result beat, after a header, while the four reads of an activation row are written to the SRAM.
 

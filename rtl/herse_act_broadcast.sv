@@ -145,8 +145,14 @@ module herse_act_broadcast
   logic [3:0][255:0] ram_rdata;
   logic [255:0]      write_data;
 
+  // The March pattern of a BIST write is the inverse of the previous cycle's, which is
+  // the read of the same address or the write of the one before, except after the idle
+  // cycle ahead of the first element. The bus carries it a cycle early on that rule, so
+  // it reaches the SRAM through the column's write-data register like any other write.
   always_comb begin
-    if (refill_write_valid) begin
+    if (bist_sel != 4'd0) begin
+      write_data = {128{2'b01}} ^ {256{bist_pattern ^ bist_ce}};
+    end else if (refill_write_valid) begin
       write_data = refill_write_data;
     end else begin
       write_data = frame_write_data;
@@ -173,7 +179,6 @@ module herse_act_broadcast
       .bist_ce     (bist_ce),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),
-      .bist_pattern(bist_pattern),
       .ram_rdata   (ram_rdata[k])
     );
   end

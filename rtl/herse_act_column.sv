@@ -3,8 +3,8 @@
 // wrapper's own select. Refill and frame writes share one data bus across the columns,
 // so a frame write also waits while the refill writes to any column.
 // Every functional access reaches the SRAM a cycle after it was granted. Enables, address
-// and write data are registered next to the SRAM. The BIST pattern comes from a register
-// here as well, so no pin of the macro hangs on logic across the spine.
+// and write data are registered next to the SRAM. The write-data register also takes the
+// BIST pattern, so every data pin of the macro is driven by a register beside it.
 module herse_act_column (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,7 +24,6 @@ module herse_act_column (
   input  logic         bist_ce,
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
-  input  logic         bist_pattern,
   output logic [255:0] ram_rdata
 );
 
@@ -37,9 +36,6 @@ module herse_act_column (
   logic [7:0]   access_addr;
   logic         write_clk;
   logic [255:0] write_register;
-  logic         bist_write;
-  logic         bist_next;
-  logic [255:0] ram_wdata;
 
   assign frame_ready = !read_valid && !refill_any;
   assign ce = read_valid || refill_valid || frame_valid;
@@ -63,7 +59,7 @@ module herse_act_column (
   // write data register, loaded with the bus whenever this column may write
   herse_clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (refill_valid || frame_valid),
+    .enable   (refill_valid || frame_valid || bist_sel),
     .test_mode(test_mode),
     .gclk     (write_clk)
   );
@@ -72,23 +68,13 @@ module herse_act_column (
     write_register <= write_data;
   end
 
-  // The March pattern of a BIST write is the inverse of the previous cycle's, which is
-  // the read of the same address or the write of the one before, except after the idle
-  // cycle ahead of the first element. We register it a cycle early on that rule.
-  always_ff @(posedge clk) begin
-    bist_write <= bist_sel;
-    bist_next <= bist_pattern ^ bist_ce;
-  end
-
-  assign ram_wdata = bist_write ? ({128{2'b01}} ^ {256{bist_next}}) : write_register;
-
   herse_sram_256x256 u_ram (
     .clk       (clk),
     .test_mode (test_mode),
     .ce        (access_ce),
     .we        (access_we),
     .addr      (access_addr),
-    .wdata     (ram_wdata),
+    .wdata     (write_register),
     .bist_sel  (bist_sel),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -102,7 +88,6 @@ module herse_act_column (
     if (rst_n) begin
       assert (!(read_valid && refill_valid));
       assert (!(bist_sel && access_ce));
-      assert (!(bist_write && access_ce));
     end
   end
 

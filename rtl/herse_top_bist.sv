@@ -17,7 +17,7 @@ module herse_top_bist
   output logic                   bist_ce,
   output logic                   bist_we,
   output logic [7:0]             bist_addr,
-  output logic                  bist_pattern,
+  output logic                   bist_pattern,
   input  logic [255:0]           ram_rdata,
 
   // slices
