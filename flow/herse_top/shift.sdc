@@ -37,9 +37,25 @@ set_load 5 [all_outputs]
 # it guards by more than a core cycle.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
-# Hold has no meaning at the first stage of a synchronizer of an asynchronous
-# clock, whose metastability the second stage absorbs.
-set_false_path -hold -to [get_pins -hierarchical */meta*/D]
+# Hold has no meaning at the first stage of a synchronizer from the other,
+# asynchronous clock, whose metastability the second stage absorbs. Each
+# synchronizer is named with the clock that launches its data, so the clears
+# of its own domain keep their hold check.
+set_false_path -hold -from [get_clocks clk_noc] -to [get_pins -hierarchical {
+  u_noc_bridge/u_ack_to_core/meta*/D
+  u_noc_bridge/u_noc_req_to_core/meta*/D
+  u_noc_bridge/u_rd_req_fifo/g_sync*u_rd_to_wr/meta*/D
+  u_noc_bridge/u_wr_req_fifo/g_sync*u_rd_to_wr/meta*/D
+  u_noc_bridge/u_rd_data_fifo/g_sync*u_wr_to_rd/meta*/D
+  u_noc_bridge/u_wr_rsp_fifo/g_sync*u_wr_to_rd/meta*/D
+}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins -hierarchical {
+  u_noc_bridge/u_req_to_noc/meta*/D
+  u_noc_bridge/u_rd_req_fifo/g_sync*u_wr_to_rd/meta*/D
+  u_noc_bridge/u_wr_req_fifo/g_sync*u_wr_to_rd/meta*/D
+  u_noc_bridge/u_rd_data_fifo/g_sync*u_rd_to_wr/meta*/D
+  u_noc_bridge/u_wr_rsp_fifo/g_sync*u_rd_to_wr/meta*/D
+}]
 # Crossing FIFO storage is read only after its write pointer has crossed, two or more
 # read clocks after the write, so a hold check against the read clock is void.
 set_false_path -hold -from [get_pins -hierarchical u_noc_bridge/u_*_fifo/g_entry*.entry*/CLK]
