@@ -307,8 +307,15 @@ Timing exceptions within one clock
 ----------------------------------
 
 ``signoff`` proves the exceptions between the two asynchronous clocks and asks for our own proof or assertion of
-the ones that can cover paths within one clock. These are the grounds we have, and none is backed yet by a proof or
-an assertion of our own.
+the ones that can cover paths within one clock.
+
+The hold exception at the synchronizers' first stages names the launching clock and, for each clock, the first
+stages of the other domain (11 clocked by ``clk_core``, 10 by ``clk_noc``), so a synchronizer's clear from its own
+domain keeps its hold check. A session on the placed top of top-route-1 with the functional SDC found no timed hold
+path from the other clock into any of the 21 first stages and one from its own clock into each, so this exception
+covers no path within one clock.
+
+One exception remains that can cover paths within one clock, and no proof or assertion of ours backs it yet.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +323,6 @@ an assertion of our own.
 
    * - exception
      - ground
-   * - no hold to ``*/meta*/D`` (all three top modes)
-     - Every ``meta`` flop is the first stage of a ``herse_sync2``, whose input comes from the other clock's register.
-       ``signoff`` (crossings) checks that structure for every listed crossing. A ``meta`` flop fed from its own
-       domain would be a design error that no check of ours looks for.
    * - ``scan_en`` multicycle of 11 setup and 10 hold in ``func``
      - ``scan_en`` is held low in functional operation and changes only between shift and capture at the 100 MHz shift
        clock (Herse-LSTM integration, Scan and modes). The bench ties it low in every run, and no bench runs a capture
