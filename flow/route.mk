@@ -94,7 +94,7 @@ cts-top: place-top
 
 route-top: cts-top
 	$(stage) --name top-global-route --stamp $(TOP)/route_grt.stamp --after $(TOP)/cts.stamp \
-	  --inputs $(TOP_ROUTE) \
+	  --inputs $(TOP_ROUTE) flow/herse_top/grt_post.tcl \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb --log $(TOP)/route_grt.log \
 	  -- $(call orfs_route,herse_top,do-5_1_grt)
 	$(stage) --name top-detail-route --stamp $(TOP)/route.stamp --after $(TOP)/route_grt.stamp \

@@ -25,6 +25,10 @@ export TOP_SLICE_LATENCY_PS = 274
 # 1,699 endpoints, which the clock gates' early enables and the shared SRAM
 # write data miss by up to 300 ps, without moving the worst slack.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The routed top of top-route-1 missed hold by up to 57 ps at 1,866 endpoints
+# after a hold repair with 10 ps of margin on placement parasitics.
+export POST_GLOBAL_ROUTE_TCL = $(HERSE_ROOT)/flow/herse_top/grt_post.tcl
+export GRT_HOLD_MARGIN_PS = 25
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
