@@ -107,13 +107,36 @@ and owe their miss to the tree.
 The first attempt of the stage stopped in its detailed route with DRT-1231, a
 pin without access point (``u_result_stream/m_axis_hid_tdata[126]`` SE) on a
 net that the repair had not touched. The stage now captures the router's
-messages, removes that net's wires and routes again, up to three times. The
-second attempt caught the same error, removed the net's wires and called the
-global router again, after which the detailed router took up the whole block
-(3,516 violations at 30% of its first pass after 7 minutes). It was stopped
-there at the end of this pass. The final database, GDS and the figures after
-repair are therefore not recorded. Routing again only the nets without wires,
-without a second global route, is the next thing to try.
+messages, removes that net's wires and runs the detailed route again on the
+guides it has. On a second attempt the same error came back at the same pin;
+the retry then removed the net's wires and routed the block again, which took
+two passes of about 25 minutes each on 6 threads::
 
-Not done in this run: the top's full ``signoff run``, its views, and the own
-scripts on its final database.
+    [INFO FLW-0953] route_eco: 3378 nets to route again
+    [WARNING FLW-0956] route_eco: no access point on u_result_stream/m_axis_hid_tdata[126]$_DFF_P_/SE, net net26272 routed again
+    [INFO DRT-0199]   Number of violations = 6934.
+    [INFO DRT-0199]   Number of violations = 2840.
+    [ERROR DRT-1231] Pin u_noc_bridge/u_rd_data_fifo/g_entry\[1\].entry\[13\]$_DFF_P_/SE does not have access point
+
+In its third pass the router stopped again on the scan-enable pin of another
+flop that no repair had touched, and the stage began a third attempt from the
+start. The run was stopped there, since the top was being placed again from
+new RTL (`top_rtl_timing.rst`). Both failing pins are scan-enable pins of flops
+beside cells that the repair had placed, on nets whose wires were kept. With
+1,700 new cells the router works over the whole top, so that stage now repairs
+slew and hold on global-route parasitics ahead of detailed routing
+(``flow/herse_top/grt_post.tcl``).
+
+Two faults of the flow showed in the extracted top. The ``test_mode`` net had
+no buffer at all: it is held by case analysis in every mode, and
+``repair_design`` leaves a constant net alone, so its 163 clock-gate and
+reset-bypass pins hung on the port with 12.8 ns of slew. The placement stage
+now lifts the case for one repair of that net, which put 29 buffers on it in
+the next run. A clock gate that the placement repair had cloned kept its
+original's hierarchical name behind a prefix, and the SPEF writer left the
+slashes in it unescaped, so the later sessions found no parasitics for it
+(``STA-1650``). The top now runs without gate cloning.
+
+Not done in this run: the post-route repair did not finish, so this top has no
+final database, GDS, views or ``signoff run``, and the own scripts did not run
+on it.
