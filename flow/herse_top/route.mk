@@ -7,6 +7,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/herse_slice.gds
 
 # clock tree
+# The routed top of top-route-1 missed hold by up to 57 ps at 1,866 endpoints
+# after the tree's repair with 10 ps of margin on placement parasitics, and
+# every cell added after routing costs a detailed route of the whole top.
+export HOLD_SLACK_MARGIN = 30
 export PRE_CTS_TCL = $(HERSE_ROOT)/flow/herse_top/cts_pre.tcl
 # SLVT buffers took the registers' median arrival from 560 to 492 ps
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
@@ -25,10 +29,7 @@ export TOP_SLICE_LATENCY_PS = 274
 # 1,699 endpoints, which the clock gates' early enables and the shared SRAM
 # write data miss by up to 300 ps, without moving the worst slack.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The routed top of top-route-1 missed hold by up to 57 ps at 1,866 endpoints
-# after a hold repair with 10 ps of margin on placement parasitics.
 export POST_GLOBAL_ROUTE_TCL = $(HERSE_ROOT)/flow/herse_top/grt_post.tcl
-export GRT_HOLD_MARGIN_PS = 25
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
