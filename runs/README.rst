@@ -427,6 +427,50 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_route.rst`_
+   * - top-synth-3
+     - herse_top
+     - synthesis of b33a772
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,676
+     - 
+     - `top_rtl_timing.rst`_
+   * - top-place-5
+     - herse_top
+     - placement, test_mode buffered
+     - +16.2
+     - 0
+     - +17.3 / -11.0
+     - 
+     - 
+     - 50,801
+     - 7,549 cells
+     - `top_rtl_timing.rst`_
+   * - top-cts-2
+     - herse_top
+     - clock tree, 30 ps hold margin
+     - -42.3
+     - -915
+     - -84.8 / -120.9
+     - 
+     - 
+     - 65,756
+     - 8,972 cells
+     - `top_rtl_timing.rst`_
+   * - top-grt-5
+     - herse_top
+     - global route, slew repair
+     - -173.6 (global-route parasitics)
+     - 
+     - -107.4
+     - 0
+     - 
+     - 
+     - 
+     - `top_rtl_timing.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -458,3 +502,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _flat_ir.rst: flat_ir.rst
 .. _top_size.rst: top_size.rst
 .. _top_route.rst: top_route.rst
+.. _top_rtl_timing.rst: top_rtl_timing.rst

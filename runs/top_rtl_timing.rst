@@ -45,11 +45,22 @@ the slice bench pass, the mutants at the top leave the same seven survivors,
 and the workload timestep is 1,054,693 cycles (limit 1,059,062 at 8 lanes).
 
 The top was then synthesized, placed and given its clock tree by ``make
-route-top`` from 2ce9f9b onwards (run top-cts-2)::
+route-top`` (runs top-synth-3, top-place-5 and top-cts-2)::
 
     synthesis   45,676 cells by the size check of signoff (limit 48,000)
     placed      setup WNS +16.2 ps, TNS 0 (ideal clocks)
-    clock tree  setup WNS -42.3 ps, TNS -914.9 ps, hold -14.5 ps slow, -52.3 ps fast
+    clock tree  setup WNS -42.3 ps, TNS -915.3 ps, hold -84.8 ps slow, -120.9 ps fast
+
+The tree was built twice. With the hold margin of 10 ps its repair added 6,178
+hold buffers. Since top-route-1 had missed hold by 57 ps after routing, the
+second build repairs with 30 ps of margin. It found 12,371 endpoints under the
+margin and could not close them (``RSZ-0064``), and the session ended at -57.3 ps
+of hold. Most of the endpoints are scan inputs between registers of a gated
+branch and registers of the free tree. At the fast corner the launching
+gated branch reaches a flop about 170 ps before the capturing register tree,
+which no hold buffer on one path makes up. The report's hold figures above use
+the platform's clock wire estimate, while the tree's own session estimates the
+clock on M5, so they read worse than the session's.
 
 .. list-table::
    :header-rows: 1
@@ -68,11 +79,26 @@ route-top`` from 2ce9f9b onwards (run top-cts-2)::
      - b33a772
      - 45,676
      - -42.3
-     - -914.9
+     - -915.3
 
 The 70 endpoints that still fail after the tree start at the slices' late
 answers into the refill lanes (``st_rsp_valid`` leaves the slice about 478 ps
 after its clock pin and crosses about 250 um), at the bridge's ``noc_ready``
 and ``head_valid`` into the mover's tag memory and phase registers, and at a
 few clock-gate enables. They want the same kind of register at the refill's
-input and on the mover's NoC side. That change is not in this run.
+input and on the mover's NoC side. Such a change is on branch
+``rtl-timing-2`` (registered lane answers, a registered copy of ``noc_ready``
+in the fetch engine, a two-word queue in front of the slices' port), where the
+benches pass and the workload timestep stays at 1,054,693 cycles. It has not
+been synthesized or placed, and it is not in this run.
+
+Global route
+------------
+
+Global routing has no overflow (18.8% of the resources in use). A first try
+also repaired hold on global-route parasitics after the route, with 25 ps of
+margin. It found 10,591 endpoints and had placed 1,555 buffers after ten
+minutes, about one endpoint a second, so it was stopped, and the stage now
+repairs slew alone (410 buffers in 265 nets). On global-route parasitics the
+top reads setup -173.6 ps and hold -107.4 ps, against -42.3 ps of setup on the
+placement estimate after the tree.
