@@ -78,12 +78,12 @@ signoff-slice: views-slice
 
 # ---------------------------------------------------------------- top
 
-# The top's post-route repair and view writer are the slice's scripts, which
-# take the level from the flow's variables. After routing, the top repairs
-# only hold misses worse than 40 ps: the rest stem from skew between gated
-# branches and the register tree, which the tree's repair could not close
-# either (RSZ-0064), and each cell added here costs a detailed route of the
-# whole top.
+# The top's view writer is the slice's script, which takes the level from the
+# flow's variables. Its post-route stage adds no cell in this pass
+# (ECO_NEW_CELLS=0): its hold misses stem from skew between gated branches and
+# the register tree, which the tree's repair could not close either
+# (RSZ-0064), and each cell added after routing costs a detailed route of the
+# whole top, about an hour.
 TOP_VIEWS = $(TOP)/views
 TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platform.mk
 
@@ -106,10 +106,10 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb --log $(TOP)/route.log \
 	  -- $(call orfs_route,herse_top,do-5_2_route do-5_3_fillcell)
 	$(stage) --name top-route-eco --stamp $(TOP)/route_eco.stamp --after $(TOP)/route.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_slice/route_eco.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
+	  --inputs $(TOP_ROUTE) flow/herse_top/route_eco.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_eco.log \
-	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_slice/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=-40)
+	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=5 ECO_NEW_CELLS=0)
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_eco.stamp \
