@@ -105,3 +105,8 @@ set_input_delay {*}$noc_outside -max 450 [get_ports {scan_in[16]}]
 set_input_delay {*}$noc_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$noc_outside -max 450 [get_ports {scan_out[16]}]
 set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[16]}]
+# With scan_en held low the scan inputs reach no flop in BIST, and the chains
+# are timed in shift mode at 100 MHz, so their setup is not timed at speed
+# here, as in functional mode. Hold stays.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
