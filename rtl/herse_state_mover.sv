@@ -229,6 +229,7 @@ module herse_state_mover
   logic              fill_take;
   logic              fill_finish;
   logic [3:0]        fill_hbeat;
+  logic [SLOTS-1:0]  count_known;
 
   // ---------------------------------------------------------------
   // scan pointer: one slot a cycle, and the one read port of the table
@@ -428,7 +429,6 @@ module herse_state_mover
   // writing a zero count, an admission clears the slot's count_known flag, and the count
   // reads as zero until the walk or a fill writes it.
   logic [15:0]      count_data;
-  logic [SLOTS-1:0] count_known;
 
   assign count_data = walk_valid ? walk_count : fill_count;
 
