@@ -57,8 +57,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins -hierarchical {
   u_noc_bridge/u_wr_rsp_fifo/g_sync*u_rd_to_wr/meta*/D
 }]
 # Crossing FIFO storage is read only after its write pointer has crossed, two or more
-# read clocks after the write, so a hold check against the read clock is void.
-set_false_path -hold -from [get_pins -hierarchical u_noc_bridge/u_*_fifo/g_entry*.entry*/CLK]
+# read clocks after the write, so a hold check against the read clock is void. The
+# write clock's own paths from the storage (the scan chain) keep their hold check.
+set_false_path -hold -from [get_pins -hierarchical {
+  u_noc_bridge/u_rd_req_fifo/g_entry*.entry*/CLK
+  u_noc_bridge/u_wr_req_fifo/g_entry*.entry*/CLK
+}] -to [get_clocks clk_noc]
+set_false_path -hold -from [get_pins -hierarchical {
+  u_noc_bridge/u_rd_data_fifo/g_entry*.entry*/CLK
+  u_noc_bridge/u_wr_rsp_fifo/g_entry*.entry*/CLK
+}] -to [get_clocks clk_core]
 
 # Resets: asserted asynchronously at the ports, released through the
 # synchronizers. The bound keeps the assertion within a core cycle of the pin.
