@@ -303,6 +303,17 @@ spill held, and a configuration arrives. The interface page does not give the ti
 packet, so the bench does not run the case yet. The ``test_mode`` arms of the reset synchronizers need scan mode, and
 the ``default`` arms of the state machines need state codes that no input leads to.
 
+Gate-level runs
+---------------
+
+``signoff`` (gatesim) runs the top bench on the synthesized and the final netlist from three random starts and from
+all ones. On the routed top of this pass every run on the final netlist, from each start, and every run on the
+synthesized netlist from the first random start and from all ones stopped at the first clock edge, in an assertion
+of the slice's ``herse_mac_array``. A slice's ``rst_n`` comes from a plain flop of
+the top, which takes the synchronized reset one cycle later, so from such a start the slice runs one cycle out of
+reset on random state. That flop must be asserted asynchronously with the top's reset, as the reset synchronizers
+are, before the gate-level runs can pass.
+
 Timing exceptions within one clock
 ----------------------------------
 
@@ -313,7 +324,9 @@ The hold exception at the synchronizers' first stages names the launching clock 
 stages of the other domain (11 clocked by ``clk_core``, 10 by ``clk_noc``), so a synchronizer's clear from its own
 domain keeps its hold check. A session on the placed top of top-route-1 with the functional SDC found no timed hold
 path from the other clock into any of the 21 first stages and one from its own clock into each, so this exception
-covers no path within one clock.
+covers no path within one clock. The hold exception on the crossing FIFOs' storage names the reading clock in the
+same way, so the storage's paths within its write clock (the end of the NoC scan chain at ``scan_out[16]``) keep
+their hold check.
 
 One exception remains that can cover paths within one clock, and no proof or assertion of ours backs it yet.
 

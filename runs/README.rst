@@ -471,6 +471,28 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_rtl_timing.rst`_
+   * - top-route-2
+     - herse_top
+     - detailed route, flavour swaps after routing
+     - -57.9
+     - -784
+     - -70.8 / -90.8
+     - 0
+     - 0
+     - 66,166
+     - 9,063 cells
+     - `top_route2.rst`_
+   * - top-signoff-1
+     - herse_top
+     - signoff in parts on the routed top
+     - -57.9
+     - 
+     - -70.8 / -90.8
+     - 
+     - 0 router markers
+     - 
+     - 
+     - `top_route2.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -503,3 +525,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_size.rst: top_size.rst
 .. _top_route.rst: top_route.rst
 .. _top_rtl_timing.rst: top_rtl_timing.rst
+.. _top_route2.rst: top_route2.rst

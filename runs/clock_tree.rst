@@ -150,3 +150,24 @@ earliest arrival on the port's net as the driver's delay also takes off the
 wire from the pin to its nearest load, which is 2.5 ps at SS on this layout
 when it is timed from an ideal pin, so the insertion figures are low by about
 that much.
+
+Routed top
+----------
+
+On the routed top of top-route-2 (RTL of b33a772) and the routed slice::
+
+    make check-clock-tree
+    clock_tree: FAIL herse_slice func SS FAIL: 56 clock pins over 290 ps, latest 291.8 ps; skew 72.4 ps over 40 ps
+    (813 pins outside the best window), insertion 219.4 to 291.8 ps; herse_slice func FF FAIL: skew 50.8 ps over
+    40 ps (289 pins outside the best window), insertion 127.8 to 178.6 ps; herse_top func SS FAIL: 2 slice clock pins
+    see a slower slew than the slice's session assumed (91.7 ps), so the sum is not safe: time it flat; 53 clock pins
+    over 600 ps, latest 629.5 ps; skew 159.7 ps over 100 ps (1459 pins outside the best window), insertion 469.8 to
+    629.5 ps; herse_top func FF FAIL: 8 slice clock pins see a slower slew than the slice's session assumed (41.4 ps),
+    so the sum is not safe: time it flat; skew 158.2 ps over 100 ps (512 pins outside the best window), insertion
+    308.1 to 466.2 ps
+
+The top misses the cap by 29.5 ps and the skew by about 60 ps. The estimate after
+the tree (513 to 633 ps) held for the cap; the skew grew with routing. Two slice
+pins at SS and eight at FF see more slew than the slice's session assumed, so
+for them the sum stands in only until flat timing, which ``make
+check-flat-timing`` gives (`flat_timing.rst`).

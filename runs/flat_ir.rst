@@ -206,3 +206,14 @@ which lowers the largest pin drops, so leaving it out should err on the safe
 side, but that was not measured. Once the top is routed, the run needs its
 ``6_final.odb`` and, when ``signoff`` has measured it, the top's own power
 table (``FLAT_IR_TOP_POWER``).
+
+Routed top
+----------
+
+On the routed top of top-route-2 with the slice's measured power and the top's
+estimated power, ``make check-flat-ir`` passes::
+
+    flat_ir: PASS VDD 1.73%, VSS 1.84% at 1.25 times virus power (limit 3%)
+
+The top's own power from ``signoff`` was not used, since its power run had not
+finished.

@@ -123,3 +123,19 @@ worse than the block alone on this kit, and the slice's third sign-off run
 read 9.3 ps. The port budgets of the top's SDC count from the mean clock arrival, which sta
 takes here over every register of the flat netlist, slices included, where the
 top's own sign-off run sees only the top's registers.
+
+Routed top
+----------
+
+On the routed top of top-route-2 (RTL of b33a772, constraints of 043d993) and the
+routed slice, both netlists and SPEFs in one session a mode and corner::
+
+    flat_timing: FAIL func slow: setup -57.9 ps, hold -70.8 ps; func fast: hold -90.8 ps; shift slow: setup -49.1 ps,
+    hold -57.0 ps; shift fast: hold -81.4 ps; bist slow: setup -779.0 ps, hold -70.8 ps; bist fast: setup -581.4 ps,
+    hold -90.8 ps
+
+The func figures equal the top's own sign-off figures, so the slice's views do
+not hide a miss at this level. The bist setup misses end at the slices' scan
+inputs from the top's ``scan_in`` ports, which bist.sdc timed at speed although
+``scan_en`` is held low there; bist.sdc now drops their setup as func.sdc does
+(967e94d), and this check has not run again since.

@@ -171,3 +171,16 @@ What was not checked
   are judged.
 - Outputs during reset were recorded but not judged. The interface rule that no
   handshake output is high from the first cycle of reset is the testbench's.
+
+Top after bd8842f
+-----------------
+
+The RTL of a1ee89e used the mover's ``count_known`` ahead of its declaration,
+which the flow's synthesis reads with a compatibility switch and this script's
+Yosys run does not, so the top did not elaborate::
+
+    four_state_reset: FAIL herse_slice 19 signals, 2 runs of 1200 cycles, 0 unknown after reset, 1 s; herse_top cannot run (yosys exited with 1, ...)
+
+With the declaration moved (bd8842f) both levels pass::
+
+    four_state_reset: PASS herse_slice 19 signals, 2 runs of 1200 cycles, 0 unknown after reset, 1 s; herse_top 361 signals, 6 runs of 1200 cycles, 0 unknown after reset, 90 s

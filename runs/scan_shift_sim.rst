@@ -121,3 +121,15 @@ handled. The simulation has zero
 delay and two states, so it checks the shift function and not its timing
 (hold on the shift paths is for the timing run in ``shift`` mode). Capture
 cycles and the response of the logic to scan data were not simulated.
+
+Routed top
+----------
+
+On the routed top of top-route-2 and the routed slice::
+
+    make check-scan-shift LEVEL=herse_top
+    scan_shift_sim: PASS herse_top 17 chains of 2086/2086/2086/2086/2086/2086/2086/2086/2086/2086/2086/2086/2086/2086/2086/2078/1433 flops, 34801 of 34807 flops on chains, 2342 shift cycles
+
+The six flops off the chains are the stages of the three reset synchronizers,
+which have an asynchronous reset and no scan twin. Chains 0 to 15 each run
+through one slice's chain of 1,496 flops and 582 to 590 of the top's flops.

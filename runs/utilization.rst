@@ -98,3 +98,10 @@ Not checked: the top's final database, and whether the grid fix holds on the
 next placement. The check also fails when the top does
 not hold eight slices, when one is unplaced or when two overlap, but none of
 these was tried.
+
+Routed top
+----------
+
+On the routed top of top-route-2::
+
+    utilization: PASS slice 56.0% (target 53% +- 5), channels at most 11.958 um (limit 12 um)

@@ -78,3 +78,10 @@ Not checked: the top's final netlist, since the top is not routed. Its clock
 tree and hold repair will add cells, mostly buffers, so the placed figure is
 only a guide. The flavours of taps, fill and decap are listed in the report but
 not judged.
+
+Routed top
+----------
+
+On the routed top of top-route-2::
+
+    vt_share: PASS herse_slice 19.9% (5215 of 26162), herse_top 15.3% (10116 of 66166), engine 18.8% (limit 25%)
