@@ -84,7 +84,11 @@ is not in this record.
      - pass
    * - constrained
      - failed on ``scan_out[16]``, whose hold the FIFO storage exception cut; the
-       exception now names the reading clock (e878f0a)
+       exception now names the reading clock (e878f0a), and constrained,
+       exceptions and sdc pass again with it
+   * - power, ir
+     - pass: 278.6 mW on the workload window at TT (the slices at 29.64 mW each
+       from their own run), static drop 1.60% (11.2 mV) from the bumps
    * - slack
      - setup -57.9 ps at SS, hold -70.8 ps at SS and -90.8 ps at FF (685 of
        32,857 endpoints at FF)
@@ -96,8 +100,8 @@ is not in this record.
        test enable
    * - rtl
      - 3,912 of 10,823 registers' next states differ from the RTL, and 246 RTL
-       registers (the mover's phase table, the broadcast's ``row_column``) have
-       no partner in the netlist
+       registers have no partner in the netlist (state machines re-encoded by
+       synthesis, see below)
    * - gatesim
      - 0 of 10 items pass: every run on the final netlist, and every run on the
        synthesized netlist from seed1 and from all ones, stops in its first
@@ -126,11 +130,22 @@ RTL comparison
 --------------
 
 The comparison with the RTL fails although the comparison with the synthesized
-netlist passes. The unpaired RTL registers are entries of the mover's phase
-table and the broadcast's ``row_column``; synthesis removed or merged them, and
-the registers they feed then differ from random start states. The cause is not
-found yet. Declaring the mover's ``count_known`` ahead of its use (bd8842f),
-which the four-state run needed, did not change the result.
+netlist passes. The synthesized netlist shows the cause: the flow's first
+synthesis pass re-encodes six state machines of the top to one-hot and keeps
+their names (``u_top_bist.state`` and ``u_top_bist.u_march.state`` from 3 to 5
+flops, ``u_act_broadcast.u_refill.state`` from 3 to 5,
+``u_feat_decoder.state`` from 3 to 7, the sequencer's ``state`` and the mover's
+``buf_state`` from 2 to 4). The comparison pairs registers by name, so it
+pairs one-hot bits with binary ones, and the registers that read those state
+machines (the broadcast's ``row_column`` through the BIST select, the mover's
+phase table through ``buf_state``) then differ. A Yosys run of
+``herse_top_bist`` alone reported the re-encoding (``Recoding FSM ... using
+'auto' encoding: mapping auto encoding to 'one-hot'``), and none with
+``fsm_encoding`` set to ``none``. Keeping the RTL's encoding in the top's
+synthesis is the proposed fix; it has not been synthesized or compared yet.
+The slice's state machines are re-encoded too and its comparison passes, which
+is not explained. Declaring the mover's ``count_known`` ahead of its use
+(bd8842f), which the four-state run needed, did not change the result.
 
 Own checks on this top
 ----------------------
