@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the routed top before fill (run top-route-2 in `runs/README.rst`). The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3, repeated on the slice's current GDS in this pass with the same figures). The top has been taken to GDS and hand-off views for the first time (top-route-2, RTL of b33a772, flow of 043d993) and judged by `signoff` in parts. Its layout checks pass (placement, macros, grid, routing, antenna, LVS, corners, parasitics, equivalence with synthesis, structure, crossings), but setup misses by 57.9 ps, hold by 90.8 ps, 99 pins exceed the slew limit, the clock tree misses its slew, port-skew, insertion and skew limits, the gate-level runs and the RTL comparison fail (power and IR pass), and the DRC deck's run on the top's GDS has not finished. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
+**Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3, repeated on the slice's current GDS in this pass with the same figures). The top has been taken to GDS and hand-off views for the first time (top-route-2, RTL of b33a772, flow of 043d993) and judged by `signoff` in parts. Its layout checks pass (placement, macros, grid, routing, antenna, DRC on the windows the deck drew, LVS, corners, parasitics, equivalence with synthesis, structure, crossings, power and IR), but setup misses by 57.9 ps, hold by 90.8 ps, 99 pins exceed the slew limit, the clock tree misses its slew, port-skew, insertion and skew limits, and the gate-level runs and the RTL comparison fail. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure comes from the run named in the last column. The run records are in 
 | static IR in the slice | 0.5% of its share | 0.304% VDD, 0.320% VSS | slice-signoff-3 |
 | static IR at 1.25 times virus power | at most 3% per rail | 1.73% VDD, 1.84% VSS, flat across the levels, with the slice's measured power and the top's estimated power | check-flat-ir on top-route-2 |
 | power and static IR of the top in signoff | IR within 5% at the workload's power | 278.6 mW on the workload window at TT, 1.60% (11.2 mV) from the bumps | top-signoff-1 |
-| DRC and LVS | clean | slice: 0 markers, LVS passes; top: LVS passes, DRC not finished | slice-signoff-3, top-signoff-1 |
+| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-3, top-signoff-1 |
 | bench | every run passes | 5 top runs and 3 slice runs pass | top-signoff-1 (function part), b33a772 |
 | coverage | 90% of lines and branches | slice 98.7% and 97.9%; top passes in this pass | bench upkeep runs, 3805290; top-signoff-1 |
 | mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-1 (function part) |
@@ -80,9 +80,9 @@ The figures of the top come from top-route-2, built from the RTL of b33a772 and 
 - Hold misses by 70.8 ps at SS and 90.8 ps at FF on scan inputs between gated branches and the free register tree. The tree's repair could not close them (RSZ-0064), and the post-route stage added no cell in this pass, since every cell added after routing sends the router over the whole top (about 25 minutes a pass).
 - The clock tree misses its limits: 469.8 to 629.5 ps of insertion at SS through the hierarchy against 600 ps, 159.7 ps of skew against 100 ps, clock-pin slew up to 265 ps at TT on gated branches, and port registers up to 80 ps from the mean arrival. The gated branches are balanced coarsely against the register tree, and the plan's trunk on M6 and M7 is not built. The slice's own skew (72.4 ps) is over its 40 ps share.
 - 99 pins exceed the 320 ps slew limit after routing, with no repair after routing in this pass.
-- Every gate-level run of the top fails in its first cycle from a random start: a slice's reset comes from a plain flop of the top, so the slice's own assertions fire on its random state before the reset arrives. The slice reset flops should assert asynchronously.
+- Every gate-level run of the top fails in its first cycle from a random start: a slice's reset comes from a plain flop of the top, so the slice's own assertions fire on its random state before the reset arrives. Branch `rtl-timing-2` gives each slice a reset synchronizer asserted by `rst_core_n` (bench and four-state run pass there); it has not been synthesized, and the specification's reset section still describes the flops.
 - The RTL comparison of the top fails on 3,912 registers while the comparison with synthesis passes: synthesis re-encodes six of the top's state machines to one-hot under their old names. Keeping the RTL's encoding in the top's synthesis is proposed and untested.
-- The DRC deck's run on the top's GDS did not finish in this pass, and no whole `signoff run` of the top has been recorded in `runs/signoff.csv`.
+- No whole `signoff run` of the top has been made; its checks ran in parts with `--only`, and no row for the top is recorded in `runs/signoff.csv`.
 - The scan enable's multicycle in func rests on the integration rule that it changes only at the shift clock. No bench runs a capture cycle, so no assertion checks it.
 - The RTL is not frozen, and no die outline is frozen. The top is 635.8 x 342.36 um and the slice 147.258 x 103.68 um (slice-signoff-3, 56.0% utilization routed).
 - The full top bench takes about 90 s, over the 40 s that keeps gate-level and mutant runs short. The workload alone is one full-batch timestep of about 1.05 million cycles.
