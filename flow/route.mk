@@ -79,11 +79,10 @@ signoff-slice: views-slice
 # ---------------------------------------------------------------- top
 
 # The top's view writer is the slice's script, which takes the level from the
-# flow's variables. Its post-route stage adds no cell in this pass
-# (ECO_NEW_CELLS=0): its hold misses stem from skew between gated branches and
-# the register tree, which the tree's repair could not close either
-# (RSZ-0064), and each cell added after routing costs a detailed route of the
-# whole top, about an hour.
+# flow's variables. The post-route stage changes cell flavours only
+# (ECO_NEW_CELLS=0). With added cells its detailed route of the touched nets
+# stopped twice at the start of the second pass on a pin without access point
+# (DRT-1231), each time after 25 minutes (top-route-4).
 TOP_VIEWS = $(TOP)/views
 TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platform.mk
 
@@ -98,9 +97,9 @@ cts-top: place-top
 
 route-top: cts-top
 	$(stage) --name top-global-route --stamp $(TOP)/route_grt.stamp --after $(TOP)/cts.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/grt_post.tcl \
+	  --inputs $(TOP_ROUTE) flow/herse_top/grt_pre.tcl flow/herse_top/grt_post.tcl \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb --log $(TOP)/route_grt.log \
-	  -- $(call orfs_route,herse_top,do-5_1_grt)
+	  -- $(call orfs_route,herse_top,PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/herse_top/grt_pre.tcl do-5_1_grt)
 	$(stage) --name top-detail-route --stamp $(TOP)/route.stamp --after $(TOP)/route_grt.stamp \
 	  --inputs $(TOP_ROUTE) \
 	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb --log $(TOP)/route.log \
@@ -109,7 +108,7 @@ route-top: cts-top
 	  --inputs $(TOP_ROUTE) flow/herse_top/route_eco.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_eco.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=5 ECO_NEW_CELLS=0)
+	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=10 ECO_NEW_CELLS=0)
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_eco.stamp \

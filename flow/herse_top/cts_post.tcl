@@ -351,16 +351,6 @@ if {[env_var_equals TOP_CTS_REPAIR 0]} {
 } elseif {[catch {repair_timing_helper} message]} {
   utl::warn FLW 976 "cts_post: timing repair stopped: $message"
 }
-
-# test_mode again: the builder clones clock gates, and the clones' SE pins
-# hang on the placed test_mode tree far from any of its buffers (754 ps of
-# slew at global route in top-route-3). The case is lifted for the repair as
-# at placement.
-unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,35 +1,440 @@
-# Post-route repair of the top: slew, hold and setup left over after detailed
-# routing, timed on extracted parasitics, then the touched nets routed again
+# Post-route repair of the top, timed on extracted parasitics: clock skew by
+# cell flavour, slew and hold by added cells, setup by flavour, the touched
+# nets routed again, then a second extraction and flavour-only touch-up
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # Extraction runs in a session of its own, because it drops the router's
 # patches from the database in memory and this session may write it.
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_3_fillcell.odb
-set ::env(EXTRACT_SPEF) $spef
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(HERSE_ROOT)/flow/common/extract.tcl \
-  >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+proc read_extraction {odb spef} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(HERSE_ROOT)/flow/common/extract.tcl \
+    >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slews [sta::max_slew_violation_count]
-set caps [sta::max_capacitance_violation_count]
-utl::info FLW 951 [format "route_eco: routed slack setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-  $setup $hold $slews $caps]
+proc report_state {stage} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  lassign [clock_spread] mean low high outside
+  utl::info FLW 951 [format "route_eco %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, registers %.1f to %.1f ps around %.1f, %d over %.1f ps" \
+    $stage $setup $hold $slews $caps $low $high $mean $outside $::skew_limit]
+  return [list $setup $hold $slews $caps]
+}
+
+# Clock arrival at the top's registers
+# The port budgets hold the registers at ports within 5% of the period of
+# their mean arrival at every corner. The slow corner has the widest spread,
+# and the tuning below works on it with a margin.
+set ::skew_limit [expr {0.05 * 909.0}]
+set ::skew_target [expr {$::skew_limit - 8.0}]
+
+proc clock_sinks {} {
+  set pins {}
+  foreach pin [sta::all_registers -clock clk_core -clock_pins] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $reference] || [string match fakeram* $reference] || $reference eq "herse_slice"} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc clock_spread {} {
+  set arrivals [lmap pin $::sinks {sta::pin_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set outside 0
+  foreach arrival $arrivals {
+    if {abs($arrival - $mean) > $::skew_limit} {
+      incr outside
+    }
+  }
+  return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $outside]
+}
+
+proc flavour_of {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+proc swap_flavour {inst flavour} {
+  lassign [flavour_of [[$inst getMaster] getName]] base
+  set master [[ord::get_db] findMaster "${base}_ASAP7_75t_$flavour"]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# driving instance of a pin's net, through odb
+proc driver_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Leaf buffers whose registers are early move one flavour slower (SL to L
+# to R, about 4 and 10 ps a stage at SS), and the clock cells ahead of late
+# registers move to SLVT. Only cell masters change, so the routed wires and
+# their extraction stay valid and every step is timed exactly.
+proc tune_clock_flavours {rounds} {
+  set slower [dict create SL L L R]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [clock_spread] mean
+    set groups [dict create]
+    foreach pin $::sinks {
+      set leaf [driver_of $pin]
+      if {$leaf eq "NULL"} {
+        continue
+      }
+      dict lappend groups $leaf [sta::pin_property $pin arrival_max_rise]
+    }
+    set swapped 0
+    set visited [dict create]
+    dict for {leaf arrivals} $groups {
+      set average [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      lassign [flavour_of [[$leaf getMaster] getName]] base flavour
+      if {$earliest < $mean - $::skew_target && $latest < $mean + $::skew_target - 12.0
+          && [string match BUF* $base] && [dict exists $slower $flavour]} {
+        incr swapped [swap_flavour $leaf [dict get $slower $flavour]]
+      } elseif {$latest > $mean + $::skew_target} {
+        set inst $leaf
+        while {$inst ne "NULL" && ![dict exists $visited [$inst getName]]} {
+          dict set visited [$inst getName] 1
+          lassign [flavour_of [[$inst getMaster] getName]] base flavour
+          if {$flavour ne "" && $flavour ne "SL"} {
+            incr swapped [swap_flavour $inst SL]
+          }
+          set input [clock_input $inst]
+          if {$input eq "NULL"} {
+            break
+          }
+          set driver [[$input getNet] getFirstOutput]
+          set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+      }
+    }
+    incr total $swapped
+    lassign [clock_spread] mean low high outside
+    utl::info FLW 958 [format "route_eco: clock round %d, %d cells swapped, registers %.1f to %.1f ps around %.1f, %d over %.1f ps" \
+      $round $swapped $low $high $mean $outside $::skew_limit]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Pure delay buffers ahead of late registers
+# The builder balances gated branches against the register tree with chains
+# of buffers on its own wire estimate. Where a branch's registers are still
+# late on the extracted wires, buffers of such a chain that serve only late
+# registers and stand within a few um of their driver and load come out,
+# about 17 ps each at SS. The wires change, so this runs ahead of the
+# rerouting and is judged on the second extraction.
+proc clock_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
+}
+
+# a buffer between two clock cells within 10 um of both, on one load
+proc is_delay_buffer {inst} {
+  if {[dict exists $::delay_buffers $inst]} {
+    return [dict get $::delay_buffers $inst]
+  }
+  dict set ::delay_buffers $inst 0
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set input [clock_input $inst]
+  if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set upstream [[[$input getNet] getFirstOutput] getInst]
+  set loads [clock_loads $inst]
+  if {[llength $loads] != 1 || ![is_clock_cell [[lindex $loads 0] getInst]]} {
+    return 0
+  }
+  set near [expr {[distance $upstream $inst] < 10.0 && [distance $inst [[lindex $loads 0] getInst]] < 10.0}]
+  dict set ::delay_buffers $inst $near
+  return $near
+}
+
+proc remove_late_delay_buffers {} {
+  set ::delay_buffers [dict create]
+  lassign [clock_spread] mean
+  set late [expr {$mean + $::skew_target - 5.0}]
+  set floor [expr {$mean - $::skew_target + 5.0}]
+  set step 17.0
+
+  # each register's arrival and the delay buffers on its clock path
+  set arrival [dict create]
+  set path [dict create]
+  set served [dict create]
+  set index 0
+  foreach pin $::sinks {
+    dict set arrival $index [sta::pin_property $pin arrival_max_rise]
+    set candidates {}
+    set inst [driver_of $pin]
+    while {$inst ne "NULL"} {
+      if {[is_delay_buffer $inst]} {
+        lappend candidates $inst
+        dict lappend served $inst $index
+      }
+      set input [clock_input $inst]
+      if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        break
+      }
+      set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    dict set path $index $candidates
+    incr index
+  }
+
+  # latest registers first; a buffer goes only if none of its registers
+  # would become early
+  set saved [dict create]
+  dict for {index value} $arrival {
+    dict set saved $index 0.0
+  }
+  set chosen [dict create]
+  set order [lsort -real -decreasing -index 1 [lmap {index value} $arrival {list $index $value}]]
+  foreach entry $order {
+    set index [lindex $entry 0]
+    if {[dict get $arrival $index] - [dict get $saved $index] <= $late} {
+      continue
+    }
+    foreach inst [dict get $path $index] {
+      if {[dict exists $chosen $inst]} {
+        continue
+      }
+      set allowed 1
+      foreach other [dict get $served $inst] {
+        if {[dict get $arrival $other] - [dict get $saved $other] - $step < $floor} {
+          set allowed 0
+          break
+        }
+      }
+      if {!$allowed} {
+        continue
+      }
+      dict set chosen $inst 1
+      foreach other [dict get $served $inst] {
+        dict set saved $other [expr {[dict get $saved $other] + $step}]
+      }
+      if {[dict get $arrival $index] - [dict get $saved $index] <= $late} {
+        break
+      }
+    }
+  }
+
+  # The resizer's removal keeps the timer in step. It takes patterns, and
+  # with none it strips every buffer of the block, so only plain names go.
+  set removed {}
+  foreach inst [dict keys $chosen] {
+    if {[regexp {^[A-Za-z0-9_]+$} [$inst getName]] && [llength [get_cells -quiet [$inst getName]]] == 1} {
+      lappend removed [$inst getName]
+    }
+  }
+  if {[llength $removed] > 0} {
+    rsz::remove_buffers_cmd [get_cells $removed]
+  }
+  utl::info FLW 960 "route_eco: [llength $removed] delay buffers removed ahead of late registers: [lrange $removed 0 19]"
+  return [llength $removed]
+}
+
+# Setup repair by the resizer on a routed database opened in a fresh session
+# crashes this OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet from a
+# cell swap). Cells on failing paths move to SLVT instead, which has the same
+# footprint, so nothing is placed or routed again for them.
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc swap_setup_paths {hold_floor} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]] || [[$inst getMaster] isBlock]
+          || [is_clock_cell $inst]} {
+        continue
+      }
+      lassign [flavour_of [[$inst getMaster] getName]] base flavour
+      if {$flavour eq "L" || $flavour eq "R"} {
+        dict set candidates [$inst getName] [list $inst $name]
+      }
+    }
+  }
+  # a faster cell must not open a hold miss
+  set chosen {}
+  dict for {key entry} $candidates {
+    lassign $entry inst name
+    set hold [get_property [get_pins $name] slack_min]
+    if {![string is double -strict $hold] || $hold > $hold_floor} {
+      lappend chosen $inst
+    }
+  }
+  set swapped 0
+  foreach inst $chosen {
+    incr swapped [swap_flavour $inst SL]
+  }
+  return $swapped
+}
+
+# Hold misses left after routing: data cells on the path move one flavour
+# slower where the pin keeps 60 ps of setup slack. The paths are read in
+# full before any swap, because a swap frees the timer's paths.
+proc swap_hold_paths {} {
+  set slower [dict create SL L L R]
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]] || [[$inst getMaster] isBlock]
+          || [is_clock_cell $inst]} {
+        continue
+      }
+      lassign [flavour_of [[$inst getMaster] getName]] base flavour
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $base] || ![dict exists $slower $flavour]} {
+        continue
+      }
+      dict set candidates [$inst getName] [list $inst $name [dict get $slower $flavour]]
+    }
+  }
+  set chosen {}
+  dict for {key entry} $candidates {
+    lassign $entry inst name flavour
+    set slack [get_property [get_pins $name] slack_max]
+    if {[string is double -strict $slack] && $slack > 60.0} {
+      lappend chosen [list $inst $flavour]
+    }
+  }
+  set swapped 0
+  foreach entry $chosen {
+    incr swapped [swap_flavour {*}$entry]
+  }
+  return $swapped
+}
+
+proc repair_setup_by_flavour {rounds hold_floor} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup >= 0} {
+      break
+    }
+    set swapped [swap_setup_paths $hold_floor]
+    utl::info FLW 955 [format "route_eco: setup %.1f ps, %d cells to SLVT" $setup $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
+proc repair_hold_by_flavour {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold >= 0} {
+      break
+    }
+    set swapped [swap_hold_paths]
+    utl::info FLW 959 [format "route_eco: hold %.1f ps, %d cells one flavour slower" $hold $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
+# Cloned clock gates
+# The tree builder names a clone after the original's full path
+# (clone_1_u_state_access/g_slice\[3\].u_command_gate/u_icg). The SPEF reader
+# takes the part before the first slash for an instance and drops the clone's
+# nets and pins, which hid 585 ps of slew on a clone's test enable from this
+# stage in top-route-3. They get flat names.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[string match clone* [$inst getName]] && [string first / [$inst getName]] >= 0} {
+    $inst rename [regsub -all {[\\/\[\].]+} [$inst getName] _]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clone* [$net getName]] && [string first / [$net getName]] >= 0} {
+    $net rename [regsub -all {[\\/\[\].]+} [$net getName] _]
+    incr renamed
+  }
+}
+utl::info FLW 962 "route_eco: $renamed cloned instances and nets renamed"
+
+# First extraction
+set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {$renamed > 0} {
+  set routed $::env(RESULTS_DIR)/5_4_eco_renamed.odb
+  orfs_write_db $routed
+}
+read_extraction $routed $::env(RESULTS_DIR)/5_4_eco_before.spef
+set ::sinks [clock_sinks]
+report_state routed
 report_check_types -max_slew -max_capacitance -violators
-
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
-  utl::info FLW 952 "route_eco: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
-}
 
 # pins of every net before the repair, to find the nets it touches
 proc net_pins {net} {
@@ -40,7 +445,6 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set block [ord::get_db_block]
 set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -52,72 +456,38 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock skew
+tune_clock_flavours 6
+
+# Setup by flavour; with added cells the hold repair below mends what it
+# costs, without them a swap must keep 15 ps of hold
+repair_setup_by_flavour 4 [expr {$::env(ECO_NEW_CELLS) ? -1000.0 : 15.0}]
+
+# Slew and hold with added cells
 # Repair runs without incremental global routing, because with it the
 # resizer traces the nets it buffers through global routes that a session
 # opened on a routed database does not have (RSZ-0074). New nets are
 # estimated from placement, and the touched nets get guides afterwards.
-# With ECO_NEW_CELLS at 0 the stage adds no cell and moves no wire: it only
-# swaps flavours. Every cell added to the routed top sends the detailed router
-# over the whole block again.
+# The case on test_mode is lifted for the slew repair, as at placement,
+# because the clock gates' test enables hang on its net.
 remove_fillers
 if {$::env(ECO_NEW_CELLS)} {
-  if {$slews > 0 || $caps > 0} {
-    repair_design
-  }
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
   # the HB delay cells, as at the tree (cts_post.tcl)
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_timing_helper -hold
 } else {
-  utl::warn FLW 957 [format "route_eco: no slew or hold repair in this run, %d slew misses and hold %.1f ps left" \
-    $slews $hold]
+  utl::warn FLW 957 "route_eco: no slew or hold repair by added cells in this run"
 }
+report_state repaired
 
-# Setup repair by the resizer on a routed database opened in a fresh session
-# crashes this OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet from a
-# cell swap). Cells on failing paths move to SLVT instead, which has the same
-# footprint, so nothing is placed or routed again for them.
-proc swap_failing_paths {} {
-  set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
-        continue
-      }
-      set clock_cell 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock_cell 1
-        }
-      }
-      set faster [[ord::get_db] findMaster "${base}_ASAP7_75t_SL"]
-      if {!$clock_cell && $faster ne "NULL"} {
-        $inst swapMaster $faster
-        incr swapped
-      }
-    }
-  }
-  return $swapped
-}
-for {set round 0} {$round < 4} {incr round} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  if {$setup >= 0} {
-    break
-  }
-  set swapped [swap_failing_paths]
-  utl::info FLW 955 [format "route_eco: setup %.1f ps, %d cells to SLVT" $setup $swapped]
-  if {$swapped == 0} {
-    break
-  }
-}
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup < 0} {
-  utl::warn FLW 954 [format "route_eco: setup still misses by %.1f ps" [expr {-$setup}]]
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+# The removal leaves the removed buffers' pins in the extracted networks,
+# which the timer trips over (an assertion in its edge table) until the
+# second extraction is read, so no timing query comes between.
+if {$::env(ECO_NEW_CELLS)} {
+  remove_late_delay_buffers
 }
 
 # unchanged cells, and cells that only changed flavour, stay where they are
@@ -139,13 +509,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set resized [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $resized $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -193,6 +574,26 @@ if {$touched > 0} {
     }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+  # Second extraction, on the rerouted database
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  read_extraction $::env(RESULTS_DIR)/5_4_eco_routed.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
+  report_state rerouted
+}
+
+# Flavour-only touch-up on the extracted wires
+tune_clock_flavours 4
+repair_hold_by_flavour 4
+repair_setup_by_flavour 4 15.0
+report_state final
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup < 0} {
+  utl::warn FLW 954 [format "route_eco: setup still misses by %.1f ps" [expr {-$setup}]]
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+}
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold < 0} {
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 }
 
 filler_placement $::env(FILL_CELLS)
