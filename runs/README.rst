@@ -548,6 +548,28 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,684 (size check)
      - 
      - `top_route3.rst`_
+   * - top-route-4
+     - herse_top
+     - routes of top-route-3, clock skew and setup by flavour after routing
+     - -54.2
+     - -1,842
+     - -39.0 / -96.0
+     - 0
+     - 0
+     - 63,485
+     - 
+     - `top_route4.rst`_
+   * - top-signoff-3
+     - herse_top
+     - whole signoff run, recorded: SIGNOFF OPEN
+     - -54.2
+     - -1,842
+     - -39.0 / -96.0
+     - 
+     - 0 DRC on 448 windows
+     - 42,684 (size check)
+     - 
+     - `top_route4.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -582,3 +604,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_rtl_timing.rst: top_rtl_timing.rst
 .. _top_route2.rst: top_route2.rst
 .. _top_route3.rst: top_route3.rst
+.. _top_route4.rst: top_route4.rst

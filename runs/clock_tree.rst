@@ -181,3 +181,12 @@ The top's flops sit at 526.9 to 696.5 ps (mean 582.5 ps) and the slice pins at
 281.0 to 295.6 ps, so the slices' flops end inside the cap while the top's
 gated branches run past it. The slice's own figures are unchanged. Why the
 routed spread grew against the tree's estimate is in `top_route3.rst`.
+
+On the routed top of top-route-4 (31055b7), after the post-route flavour tuning::
+
+    clock_tree: FAIL herse_top func SS FAIL: 2057 clock pins over 600 ps, latest 692.4 ps; skew 192.0 ps over 100 ps
+    (1768 pins outside the best window), insertion 500.4 to 692.4 ps; herse_top func FF FAIL: skew 185.9 ps over
+    100 ps (883 pins outside the best window), insertion 327.2 to 513.1 ps
+
+The tuning moved early leaves later and left the latest branch as it was, so the
+span through the hierarchy barely changed. The slice's figures are unchanged.

@@ -149,3 +149,16 @@ On the routed top of top-route-3 (2c03e7b), with the current mode SDCs::
 The figures again equal the top's own sign-off figures. The bist setup misses of
 top-route-2 are gone with bist.sdc's scan-port exception, and shift setup passes
 with the bypassed reset ports bounded at half a shift period.
+
+On the routed top of top-route-4 (31055b7)::
+
+    flat_timing: FAIL func slow: setup -71.7 ps, hold -39.0 ps; func fast: hold -96.0 ps; shift fast: hold -46.2 ps;
+    bist slow: setup -71.7 ps, hold -39.0 ps; bist fast: hold -96.0 ps
+    setup into a slice: worst slack -71.7 ps at u_slice[3]/wfill_data_q[1]$_DFF_P_/D
+
+Here flat timing is worse than sign-off (-54.2 ps). The worst path runs from the
+loader's fill registers into a slice, and the post-route stage moved those
+registers' leaf buffers to a slower flavour to pull them towards the mean
+arrival. The tuning reads the top's registers only, and the slice's Liberty
+view does not show the loss, so the tuning must be held to the flat paths into
+the slices before it runs again.

@@ -34,12 +34,12 @@ herse_top,core_area_um2,215563
 herse_top,die_area_um2,217671
 herse_top,excepted_endpoints,35859
 herse_top,exceptions,38
-herse_top,hold_slack_ns,-0.099903
+herse_top,hold_slack_ns,-0.096035
 herse_top,max_delays_ns,24.89
 herse_top,multicycles,21
 herse_top,period_ns,0.909
-herse_top,power_mw,279.701
-herse_top,setup_slack_ns,-0.052001
+herse_top,power_mw,279.647
+herse_top,setup_slack_ns,-0.054218
 herse_top,synth_cells,46831
 herse_top,timed_endpoints,99110
 herse_top,timestep_cycles_at_16_lanes,527346

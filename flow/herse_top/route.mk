@@ -18,8 +18,9 @@ export PRE_CTS_TCL = $(HERSE_ROOT)/flow/herse_top/cts_pre.tcl
 export TOP_CLOCK_WIRE_R ?= 3.0e-2
 export TOP_CLOCK_WIRE_C ?= 1.8e-1
 export TOP_CTS_MAX_SLEW_PS ?= 70
-# clock nets on M5 to M7, away from the resistive lower layers
-export MIN_CLK_ROUTING_LAYER = M5
+# The clock nets' layers come from the floorplan (fastroute.tcl, M4 to M7)
+# and are stated again ahead of global routing (grt_pre.tcl). No script reads
+# MIN_CLK_ROUTING_LAYER after the floorplan.
 # SLVT buffers took the registers' median arrival from 560 to 492 ps. Leaf
 # clusters of at most TOP_CTS_DIAMETER um and TOP_CTS_CLUSTER sinks: the
 # leaves of top-route-2 spanned up to 196 um.
