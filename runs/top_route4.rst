@@ -21,7 +21,8 @@ the long nets on M4 and above nor the leaves near the sinks.
 
 To see how well the tree builder's own estimate predicts the routed clock, we
 timed the tree of top-route-3 at SS on placement parasitics with three wire
-estimates, and on the parasitics of its global route, against signoff's
+estimates, and with ``estimate_parasitics -global_routing`` on its global-route
+database, against signoff's
 arrivals at the 9,504 registers of ``clk_core`` (routed mean 560.5 ps, 694
 more than 45.45 ps from it):
 
