@@ -128,9 +128,18 @@ access point (DRT-1231, ``u_tile_fetch/u_mover/g_table[17].count[7]$_DFF_P_/D``)
 The stage destroyed that net's wires and routed again, and the second attempt
 stopped at the same point on another flop's D pin. The global route that the
 stage runs ahead of the detailed route plans every net again while the
-untouched nets keep their wires, which may be the cause; the incremental
-global route of the closing notes is the next thing to try. We stopped the
-stage and recorded the run without added cells.
+untouched nets keep their wires, which may be the cause. We stopped the stage
+and recorded the run without added cells.
+
+A later trial on a copy put ``global_route -start_incremental`` ahead of the
+edits and ``-end_incremental`` in place of the full global route. The
+resizer's repairs ran under it, but the buffer removal stopped on GRT-0703 (no
+routed segment at a pin), so the trial left the removal out. Its first
+detailed pass then ended with 10,172 violations, against 3,637 after the full
+global route, and the trial was stopped there (6 threads, 37 minutes), before
+the pass at which DRT-1231 had come. So the incremental global route does not
+make the detailed route cheaper here, and whether it avoids DRT-1231 is not
+known.
 
 The recorded run (top-route-4)
 ------------------------------

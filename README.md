@@ -77,7 +77,7 @@ Keep `build/` as a link to a folder outside the checkout.
 The figures of the top come from top-route-4 and top-signoff-3, built by `make views-top` from the flow of 31055b7 on the RTL and clock tree of 2c03e7b. The global route of that flow gives the database of top-route-3 byte for byte, so the routes are those of top-route-3. Later commits change comments, documents, run records and the pending list only.
 
 - Setup misses by 54.2 ps at SS into the mover's look count and beat counters and the state access's read pointer (73 endpoints), after flavour swaps. Flat timing reads -71.7 ps into a slice from the loader's fill registers, whose clock the post-route flavour tuning made later, because the tuning does not look at paths into the slices.
-- Hold misses by 39.0 ps at SS and 96.0 ps at FF (350 endpoints) on scan inputs between gated branches and the register tree. The post-route stage has a path that adds HB cells and routes the touched nets again, but its detailed route stopped twice on a pin without access point (DRT-1231), so it is switched off (`ECO_NEW_CELLS=0`). The incremental global route is the next thing to try there (`runs/top_route4.rst`).
+- Hold misses by 39.0 ps at SS and 96.0 ps at FF (350 endpoints) on scan inputs between gated branches and the register tree. The post-route stage has a path that adds HB cells and routes the touched nets again, but its detailed route stopped twice on a pin without access point (DRT-1231), so it is switched off (`ECO_NEW_CELLS=0`). A trial with the incremental global route ended its first detailed pass with 10,172 violations, against 3,637, and was stopped before the pass that failed (`runs/top_route4.rst`).
 - The clock tree misses its limits. Tuning cell flavours after routing cut the port registers more than 45 ps from the mean arrival from 694 to 288 at SS (worst 105.3 ps against 45.45 ps), but the clock-pin slew misses stay at 61 pins (209 ps at TT against 60), and our script reads 500.4 to 692.4 ps of insertion at SS through the hierarchy against 600 ps, with 192.0 ps of skew against 100 ps. About half of the routed clock wire runs on M2 and M3, and only the estimate after global routing follows the routed arrivals (6.3 ps standard deviation), so the next tree should be judged on it. The slice's own skew (72.4 ps) is over its 40 ps share.
 - 218 pins exceed the 320 ps slew limit at SS, the worst on the test enable of a clock gate that the tree builder cloned. The post-route slew repair, with the case on test_mode lifted, runs only on the path with added cells.
 - The RTL comparison of the top fails on 879 registers. The cause is found: synthesis turns small register arrays (the mover's phase, beats and tags, the stream table's states, the fetch engine's tag kinds) into memories, and memory_dff folds their index registers into read ports that the RTL does not have. Mapping the arrays to flip-flops before that (branch `synth-memory-map`) makes the check pass on the synthesized top, with 58 points settled by random runs rather than proof. It needs a rebuild of the top from synthesis before it can go on main.
