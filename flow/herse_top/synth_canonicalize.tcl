@@ -4,3 +4,11 @@
 # state machines of the top to one-hot under their old register names, and
 # signoff's RTL comparison then paired the wrong bits (top-signoff-1, rtl).
 setattr -set fsm_encoding {"none"} w:*
+
+# Small register arrays as flip-flops
+# The arrays indexed by a register (the mover's phase, beats and tags, the
+# stream table's states, the fetch engine's tag kinds) are mapped here, before
+# memory_dff can fold that index register into the read port and rebuild the
+# read as a data register that the RTL does not have.
+memory_collect
+memory_map
