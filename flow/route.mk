@@ -81,8 +81,13 @@ signoff-slice: views-slice
 # The top's view writer is the slice's script, which takes the level from the
 # flow's variables. The post-route stage changes cell flavours only
 # (ECO_NEW_CELLS=0). With added cells its detailed route of the touched nets
-# stopped twice at the start of the second pass on a pin without access point
-# (DRT-1231), each time after 25 minutes (top-route-4).
+# stopped twice at the start of the third pass on a pin without access point
+# (DRT-1231), each time after 25 minutes (top-route-4), so slew and hold are
+# repaired after global routing (grt_post.tcl).
+# Slew margin of that repair (percent): top-route-4, repaired there at no
+# margin, had 229 slew misses on the extracted wires.
+TOP_GRT_SLEW_MARGIN ?= 20
+TOP_GRT_SLEW_MARGIN_AFTER_HOLD ?= 10
 TOP_VIEWS = $(TOP)/views
 TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platform.mk
 
@@ -99,7 +104,8 @@ route-top: cts-top
 	$(stage) --name top-global-route --stamp $(TOP)/route_grt.stamp --after $(TOP)/cts.stamp \
 	  --inputs $(TOP_ROUTE) flow/herse_top/grt_pre.tcl flow/herse_top/grt_post.tcl \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb --log $(TOP)/route_grt.log \
-	  -- $(call orfs_route,herse_top,PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/herse_top/grt_pre.tcl do-5_1_grt)
+	  -- $(call orfs_route,herse_top,PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/herse_top/grt_pre.tcl SLEW_MARGIN=$(TOP_GRT_SLEW_MARGIN) \
+	    TOP_GRT_SLEW_MARGIN_AFTER_HOLD=$(TOP_GRT_SLEW_MARGIN_AFTER_HOLD) do-5_1_grt)
 	$(stage) --name top-detail-route --stamp $(TOP)/route.stamp --after $(TOP)/route_grt.stamp \
 	  --inputs $(TOP_ROUTE) \
 	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb --log $(TOP)/route.log \

@@ -53,6 +53,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# post-route stage (route_eco.tcl): a leaf clock buffer is made slower only
+# where its registers' launched paths keep this setup slack at SS (ps)
+export TOP_ECO_LAUNCH_SLACK ?= 30
+
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis on the top's mesh.
 export PRE_FINAL_REPORT_TCL = $(HERSE_ROOT)/flow/herse_top/final_pre.tcl

@@ -101,54 +101,93 @@ proc clock_input {inst} {
   return NULL
 }
 
+# Worst setup slack at the outputs of the registers whose clock pins are given
+proc launch_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Leaf buffers whose registers are early move one flavour slower (SL to L
 # to R, about 4 and 10 ps a stage at SS), and the clock cells ahead of late
 # registers move to SLVT. Only cell masters change, so the routed wires and
 # their extraction stay valid and every step is timed exactly.
+# A later clock costs the paths that its registers launch. A leaf slows only
+# where those paths keep TOP_ECO_LAUNCH_SLACK ps at SS: the slices are timed
+# here from their views, and flat timing of top-route-4 read a path into a
+# slice 17.5 ps worse (-71.7 against the -54.2 ps here) after the loader's
+# fill registers were slowed without this check.
 proc tune_clock_flavours {rounds} {
   set slower [dict create SL L L R]
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [clock_spread] mean
     set groups [dict create]
+    set leaf_pins [dict create]
     foreach pin $::sinks {
       set leaf [driver_of $pin]
       if {$leaf eq "NULL"} {
         continue
       }
       dict lappend groups $leaf [sta::pin_property $pin arrival_max_rise]
+      dict lappend leaf_pins $leaf $pin
     }
-    set swapped 0
-    set visited [dict create]
+    # Every query comes before the round's first swap, and the timer
+    # updates in full after the swaps: with slack queries and swaps
+    # interleaved, the worst slack read -2,865.6 ps on top-route-3's routed
+    # database, where it read -207.3 ps before the tuning and the same swaps
+    # without slack queries gave -128.9 ps.
+    set kept 0
+    set slow_leaves {}
+    set late_leaves {}
     dict for {leaf arrivals} $groups {
-      set average [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
       set latest [tcl::mathfunc::max {*}$arrivals]
       set earliest [tcl::mathfunc::min {*}$arrivals]
       lassign [flavour_of [[$leaf getMaster] getName]] base flavour
       if {$earliest < $mean - $::skew_target && $latest < $mean + $::skew_target - 12.0
           && [string match BUF* $base] && [dict exists $slower $flavour]} {
-        incr swapped [swap_flavour $leaf [dict get $slower $flavour]]
-      } elseif {$latest > $mean + $::skew_target} {
-        set inst $leaf
-        while {$inst ne "NULL" && ![dict exists $visited [$inst getName]]} {
-          dict set visited [$inst getName] 1
-          lassign [flavour_of [[$inst getMaster] getName]] base flavour
-          if {$flavour ne "" && $flavour ne "SL"} {
-            incr swapped [swap_flavour $inst SL]
-          }
-          set input [clock_input $inst]
-          if {$input eq "NULL"} {
-            break
-          }
-          set driver [[$input getNet] getFirstOutput]
-          set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        if {[launch_slack [dict get $leaf_pins $leaf]] < $::env(TOP_ECO_LAUNCH_SLACK)} {
+          incr kept
+        } else {
+          lappend slow_leaves [list $leaf [dict get $slower $flavour]]
         }
+      } elseif {$latest > $mean + $::skew_target} {
+        lappend late_leaves $leaf
+      }
+    }
+    set swapped 0
+    foreach entry $slow_leaves {
+      incr swapped [swap_flavour {*}$entry]
+    }
+    set visited [dict create]
+    foreach leaf $late_leaves {
+      set inst $leaf
+      while {$inst ne "NULL" && ![dict exists $visited [$inst getName]]} {
+        dict set visited [$inst getName] 1
+        lassign [flavour_of [[$inst getMaster] getName]] base flavour
+        if {$flavour ne "" && $flavour ne "SL"} {
+          incr swapped [swap_flavour $inst SL]
+        }
+        set input [clock_input $inst]
+        if {$input eq "NULL"} {
+          break
+        }
+        set driver [[$input getNet] getFirstOutput]
+        set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
       }
     }
     incr total $swapped
+    sta::find_timing -full_update
     lassign [clock_spread] mean low high outside
-    utl::info FLW 958 [format "route_eco: clock round %d, %d cells swapped, registers %.1f to %.1f ps around %.1f, %d over %.1f ps" \
-      $round $swapped $low $high $mean $outside $::skew_limit]
+    utl::info FLW 958 [format "route_eco: clock round %d, %d cells swapped, %d early leaves kept for setup, registers %.1f to %.1f ps around %.1f, %d over %.1f ps" \
+      $round $swapped $kept $low $high $mean $outside $::skew_limit]
     if {$swapped == 0} {
       break
     }
