@@ -88,6 +88,10 @@ signoff-slice: views-slice
 # margin, had 229 slew misses on the extracted wires.
 TOP_GRT_SLEW_MARGIN ?= 20
 TOP_GRT_SLEW_MARGIN_AFTER_HOLD ?= 10
+# hold slack (ps) that a driver keeps when the post-route stage moves it to
+# SLVT for a slew miss
+TOP_ECO_SLEW_HOLD_FLOOR ?= 30
+
 TOP_VIEWS = $(TOP)/views
 TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platform.mk
 
@@ -114,7 +118,7 @@ route-top: cts-top
 	  --inputs $(TOP_ROUTE) flow/herse_top/route_eco.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_eco.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=10 ECO_NEW_CELLS=0)
+	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=10 ECO_NEW_CELLS=0 TOP_ECO_SLEW_HOLD_FLOOR=$(TOP_ECO_SLEW_HOLD_FLOOR))
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_eco.stamp \

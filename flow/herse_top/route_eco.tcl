@@ -378,11 +378,13 @@ proc swap_setup_paths {hold_floor} {
 
 # Hold misses left after routing: data cells on the path move one flavour
 # slower where the pin keeps 60 ps of setup slack. The paths are read in
-# full before any swap, because a swap frees the timer's paths.
-proc swap_hold_paths {} {
+# full before any swap, because a swap frees the timer's paths. Paths under
+# the margin count as misses: top-route-5 ended this stage at +0.1 ps of
+# hold, and signoff read -4.7 ps at FF on an input port's path.
+proc swap_hold_paths {margin} {
   set slower [dict create SL L L R]
   set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
     foreach pin [lrange [[$path_end path] pins] 1 end] {
       set name [get_full_name $pin]
       if {[string first / $name] < 0} {
@@ -429,18 +431,68 @@ proc repair_setup_by_flavour {rounds hold_floor} {
   }
 }
 
-proc repair_hold_by_flavour {rounds} {
+proc repair_hold_by_flavour {rounds margin} {
   for {set round 0} {$round < $rounds} {incr round} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$hold >= 0} {
+    if {$hold >= $margin} {
       break
     }
-    set swapped [swap_hold_paths]
+    set swapped [swap_hold_paths $margin]
     utl::info FLW 959 [format "route_eco: hold %.1f ps, %d cells one flavour slower" $hold $swapped]
     if {$swapped == 0} {
       break
     }
   }
+}
+
+# Slew misses left after routing: the driver of each pin over its limit
+# moves to SLVT where its output keeps TOP_ECO_SLEW_HOLD_FLOOR ps of hold.
+# In top-route-5 the three misses at sign-off (342 ps against 320 ps) sat on
+# the net of an HB delay cell that the hold repair after global routing had
+# put on a long wire. The pins come from the timer's report of violators.
+proc repair_slew_by_flavour {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set inst [driver_of $pin]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    dict set drivers [$inst getName] $inst
+  }
+  set chosen {}
+  dict for {name inst} $drivers {
+    lassign [flavour_of [[$inst getMaster] getName]] base flavour
+    if {$flavour eq "" || $flavour eq "SL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set hold 1e9
+    foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set slack [get_property $output slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} {
+        set hold $slack
+      }
+    }
+    if {$hold > $::env(TOP_ECO_SLEW_HOLD_FLOOR)} {
+      lappend chosen $inst
+    }
+  }
+  set swapped 0
+  foreach inst $chosen {
+    incr swapped [swap_flavour $inst SL]
+  }
+  sta::find_timing -full_update
+  utl::info FLW 963 [format "route_eco: %d slew drivers, %d moved to SLVT, %d slew misses left" \
+    [dict size $drivers] $swapped [sta::max_slew_violation_count]]
 }
 
 # Cloned clock gates
@@ -622,7 +674,8 @@ if {$touched > 0} {
 
 # Flavour-only touch-up on the extracted wires
 tune_clock_flavours 4
-repair_hold_by_flavour 4
+repair_hold_by_flavour 4 $::env(HOLD_SLACK_MARGIN)
+repair_slew_by_flavour
 repair_setup_by_flavour 4 15.0
 report_state final
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
