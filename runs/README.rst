@@ -570,6 +570,61 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,684 (size check)
      - 
      - `top_route4.rst`_
+   * - top-synth-5
+     - herse_top
+     - synthesis of 25428a2, small register arrays as flip-flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,011
+     - 
+     - `top_route5.rst`_
+   * - top-place-7
+     - herse_top
+     - placement
+     - +28.9
+     - 0
+     - +17.8 / -11.4
+     - 
+     - 
+     - 52,156
+     - 7,683 cells
+     - `top_route5.rst`_
+   * - top-cts-4
+     - herse_top
+     - clock tree, HB hold cells, 20 ps hold margin
+     - -10.5
+     - -28
+     - -63.6 / -129.9
+     - 
+     - 
+     - 63,153
+     - 9,118 cells
+     - `top_route5.rst`_
+   * - top-route-5
+     - herse_top
+     - slew and hold repair after global route, routed, flavour-only post-route stage
+     - -37.0
+     - -67
+     - met / -4.7
+     - 0
+     - 0
+     - 65,976
+     - 9,544 cells
+     - `top_route5.rst`_
+   * - top-signoff-4
+     - herse_top
+     - whole signoff run, recorded: SIGNOFF FAIL (rtl, on its stale pending row only)
+     - -37.0
+     - -67
+     - met / -4.7
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route5.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -605,3 +660,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route2.rst: top_route2.rst
 .. _top_route3.rst: top_route3.rst
 .. _top_route4.rst: top_route4.rst
+.. _top_route5.rst: top_route5.rst

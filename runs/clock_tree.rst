@@ -190,3 +190,15 @@ On the routed top of top-route-4 (31055b7), after the post-route flavour tuning:
 
 The tuning moved early leaves later and left the latest branch as it was, so the
 span through the hierarchy barely changed. The slice's figures are unchanged.
+
+On the routed top of top-route-5 (flow of 2610099, `top_route5.rst`), rebuilt
+from synthesis with the arrays as flip-flops::
+
+    clock_tree: FAIL herse_top func SS FAIL: 2571 clock pins over 600 ps, latest 701.3 ps; 27 clock gates over
+    600 ps; skew 196.3 ps over 100 ps (2497 pins outside the best window), insertion 505.0 to 701.3 ps;
+    herse_top func FF FAIL: skew 182.2 ps over 100 ps (2152 pins outside the best window), insertion 331.3 to
+    513.4 ps
+
+The tree of this netlist is wider than that of top-route-3: 3,645 registers
+lay more than 45.5 ps from the mean on the extracted wires before the tuning,
+against 956. The slice's figures are unchanged.

@@ -162,3 +162,17 @@ registers' leaf buffers to a slower flavour to pull them towards the mean
 arrival. The tuning reads the top's registers only, and the slice's Liberty
 view does not show the loss, so the tuning must be held to the flat paths into
 the slices before it runs again.
+
+On the routed top of top-route-5 (`top_route5.rst`)::
+
+    flat_timing: FAIL func slow: setup -37.0 ps, hold -10.4 ps; func fast: hold -31.5 ps; shift fast: hold -2.2 ps;
+    bist slow: setup -37.0 ps, hold -10.9 ps; bist fast: hold -31.3 ps
+    flat_timing: PASS shift slow: setup 577.4 ps (TNS 0.0 ps), hold 32.7 ps, slice sinks 481.4 to 606.7 ps
+    setup into a slice: worst slack 273.4 ps; hold into a slice: worst slack 5.0 ps (func, FF)
+
+The loss into the slice of top-route-4 is gone: the clock tuning now keeps a
+leaf whose registers' launched paths have less than 30 ps of setup, and every
+path across the slice boundary passes. Setup equals sign-off's (-37.0 ps). The
+worst hold, at FF, is on the feature stream's input ports into the decoder's
+queue, where sign-off reads -4.7 ps on the same paths; the 26.8 ps between the
+two is not traced yet.
