@@ -625,6 +625,28 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route5.rst`_
+   * - top-route-5b
+     - herse_top
+     - routes of top-route-5, post-route stage of 03d242a (hold to 10 ps margin, slew drivers to SLVT)
+     - -37.0
+     - -67
+     - met / -0.9
+     - 0
+     - 0
+     - 65,976
+     - 
+     - `top_route5.rst`_
+   * - top-signoff-5
+     - herse_top
+     - whole signoff run, recorded: SIGNOFF FAIL (rtl in the loaded run; passes alone)
+     - -37.0
+     - -67
+     - met / -0.9
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route5.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -176,3 +176,11 @@ path across the slice boundary passes. Setup equals sign-off's (-37.0 ps). The
 worst hold, at FF, is on the feature stream's input ports into the decoder's
 queue, where sign-off reads -4.7 ps on the same paths; the 26.8 ps between the
 two is not traced yet.
+
+On top-route-5b, after the post-route stage of 03d242a (`top_route5.rst`)::
+
+    flat_timing: FAIL func slow: setup -37.0 ps; func fast: hold -27.8 ps; shift fast: hold -2.2 ps; bist slow:
+    setup -37.0 ps; bist fast: hold -27.5 ps
+
+Setup at SS now has no hold miss beside it. Sign-off reads -0.9 ps on the same
+input-port paths that this check reads at -27.8 ps.

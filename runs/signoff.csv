@@ -34,11 +34,11 @@ herse_top,core_area_um2,215563
 herse_top,die_area_um2,217671
 herse_top,excepted_endpoints,35815
 herse_top,exceptions,38
-herse_top,hold_slack_ns,-0.004697
+herse_top,hold_slack_ns,-0.000935
 herse_top,max_delays_ns,24.89
 herse_top,multicycles,21
 herse_top,period_ns,0.909
-herse_top,power_mw,279.692
+herse_top,power_mw,279.691
 herse_top,setup_slack_ns,-0.037025
 herse_top,synth_cells,47003
 herse_top,timed_endpoints,98934

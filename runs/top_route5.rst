@@ -195,6 +195,76 @@ through the hierarchy, skew 196.3 ps) and flat timing fails (setup -37.0 ps,
 hold -31.5 ps at FF on the feature stream's input ports, where signoff reads
 -4.7 ps; `flat_timing.rst`_ and `clock_tree.rst`_).
 
+The last violations: post-route stage of 03d242a (top-route-5b)
+---------------------------------------------------------------
+
+The post-route stage is a scripted ECO on the routed database. After
+top-signoff-4 it was changed in two places (03d242a): hold by flavour now
+repairs to the 10 ps margin of its command line rather than to zero, and the
+driver of each slew miss moves to SLVT where its outputs keep 30 ps of hold.
+``make views-top`` ran that stage, the final stage and the views again on the
+routes of top-route-5 (top-route-5b):
+
+.. code-block:: text
+
+    [INFO FLW-0959] route_eco: hold -2.8 ps, 48 cells one flavour slower
+    [INFO FLW-0959] route_eco: hold 0.6 ps, 0 cells one flavour slower
+    [INFO FLW-0963] route_eco: 2 slew drivers, 1 moved to SLVT, 1 slew misses left
+    [INFO FLW-0951] route_eco final: setup -37.0 ps, hold 0.6 ps, 1 slew and 0 capacitance misses, registers 541.0 to 720.4 ps around 604.7, 2286 over 45.5 ps
+
+The hold rounds stop at +0.6 ps: on the paths still under the margin, no data
+cell that has a slower flavour keeps 60 ps of setup slack.
+
+A whole ``signoff run --record`` on top-route-5b (top-signoff-5):
+
+.. code-block:: text
+
+    SIGNOFF FAIL herse_top (not signed off): 25 passed; failed: rtl; open: slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-signoff-4 (top-route-5)
+     - top-signoff-5 (top-route-5b)
+   * - setup at SS
+     - -37.0 ps (3 endpoints)
+     - -37.0 ps (3 endpoints)
+   * - hold at FF
+     - -4.7 ps (6 endpoints)
+     - -0.9 ps (2 endpoints, input ports)
+   * - pins over the 320 ps slew limit at SS
+     - 3, worst 342 ps
+     - 1, 325.2 ps
+   * - RTL comparison
+     - every item passes; fails on the stale pending row
+     - fails in the whole run (38 registers, 192 slice inputs); passes every item when run alone
+   * - port skew and clock-pin slew
+     - 2,163 registers over at SS; 81 pins over 60 ps at TT
+     - unchanged
+
+The RTL comparison needs a word. In the whole run it read the RTL a second way
+(``read_slang-optimised``, a coarse synthesis that merges registers), left 132
+RTL registers without a partner and failed 38 of 10,992 registers and 192 of
+3,324 slice inputs after 2,454 s. Run alone on the same files (``signoff run
+--only rtl``, 6 threads), it passed every item in 225 s with its first read,
+as it had on top-route-5 in top-signoff-4. The two final netlists differ only
+in cell flavours, and equiv proves both equal to the same synthesized netlist.
+During the whole run the machine also ran a CI rehearsal (8 threads) and the
+flat timing check (4 threads) beside the run's 11, so the check's outcome
+seems to follow the load or the time it is given; this is not proved. The
+item stands in a pending row marked ``tool:``.
+
+Flat timing on top-route-5b (``make check-flat-timing``)::
+
+    flat_timing: FAIL func slow: setup -37.0 ps; func fast: hold -27.8 ps; shift fast: hold -2.2 ps; bist slow:
+    setup -37.0 ps; bist fast: hold -27.5 ps
+
+SLVT share on top-route-5b: top 16.1% (10,611 of 65,976 cells). The other own
+scripts were not run again on top-route-5b, because flavour swaps change
+neither chains, reset logic, placement nor the power estimate they read.
+
 What is left, and why
 ---------------------
 
@@ -205,12 +275,11 @@ What is left, and why
   branches up to 216 ps apart, which the hold repairs have to pay for.
 - Setup -37.0 ps on three endpoints, all with the launching register clocked
   later than the capturing one; flavour swaps are spent on these paths.
-- Hold -4.7 ps at FF on six input ports of the feature stream, which the flow
-  read at +0.1 ps. The post-route stage now repairs hold to a 10 ps margin
-  (03d242a), not yet through sign-off.
-- Three slew pins at 342 ps on one HB cell's net. The post-route stage now
-  moves such drivers to SLVT where hold allows (03d242a), which on a copy left
-  one of the three, not yet through sign-off.
+- Hold -0.9 ps at FF on two input ports of the feature stream, which the flow
+  reads at +0.6 ps.
+- One slew pin at 325.2 ps. The flow's extraction also leaves one miss, whose
+  driver the stage did not move (already SLVT, or under 30 ps of hold);
+  whether it is the same pin was not checked.
 
 .. _top_route4.rst: top_route4.rst
 .. _flat_timing.rst: flat_timing.rst

@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the routed top before fill (run top-route-5 in `runs/README.rst`). The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top has been rebuilt from synthesis and taken to GDS and hand-off views (top-route-5, files of 2610099), and judged by a whole `signoff run` with its figures recorded in `runs/signoff.csv` (top-signoff-4). It ends in SIGNOFF FAIL with 25 checks passing, among them the gate-level runs, coverage (97.7% of lines, 96.2% of branches), mutants, DRC on the windows the deck drew, LVS, power (279.7 mW) and IR (1.61%). The RTL comparison passes every compare item on the routed top and failed only on its pending row from the earlier netlist, which is now removed. Setup misses by 37.0 ps on 3 endpoints, hold by 4.7 ps at FF on 6 input ports, 3 pins exceed the slew limit, and the clock tree misses its port-skew and clock-slew limits. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
+**Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top has been rebuilt from synthesis and taken to GDS and hand-off views (top-route-5b: routes of top-route-5 from the files of 2610099, post-route stage of 03d242a), and judged by a whole `signoff run` with its figures recorded in `runs/signoff.csv` (top-signoff-5). It ends in SIGNOFF FAIL with 25 checks passing, among them the gate-level runs, coverage (97.7% of lines, 96.2% of branches), mutants, DRC on the windows the deck drew, LVS, power (279.7 mW) and IR (1.61%). Setup misses by 37.0 ps on 3 endpoints, hold by 0.9 ps at FF on 2 input ports, 1 pin exceeds the slew limit by 5 ps, and the clock tree misses its port-skew and clock-slew limits. The RTL comparison failed in that loaded run, yet passes every item when run alone on the same files, as it did in top-signoff-4; it stands in a pending row marked `tool:`. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
 
 ## Targets and results
 
@@ -14,27 +14,27 @@ Each figure comes from the run named in the last column. The run records are in 
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,693 cycles at 8 lanes (limit 1,059,062), 527,346 at 16 lanes | bench test=workload in top-signoff-4, 2610099 |
+| full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,693 cycles at 8 lanes (limit 1,059,062), 527,346 at 16 lanes | bench test=workload in top-signoff-5 |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-3, e36ca76 RTL with the flow of 015d399; repeated in this pass |
 | setup at SS, routed slice | 909 ps with 27 ps uncertainty and 5% OCV | +5.0 ps | slice-signoff-3 |
 | hold at FF, routed slice | no negative slack | +9.3 ps | slice-signoff-3 |
-| top cells at synthesis | at most 48,000 (1.5 times the planned 32,000) | 42,934 by the size check of `signoff`, which passes (47,011 with buffers and ties) | top-signoff-4 on top-synth-5, 25428a2 |
-| setup at SS, top | 909 ps | -37.0 ps on 3 endpoints, routed and extracted after flavour swaps (-119.1 ps before them); flat timing the same, every path across the slice boundary met | top-route-5, top-signoff-4, 2610099; check-flat-timing |
-| hold, top | no negative slack | met at SS, -4.7 ps at FF on 6 input ports of the feature stream (flat timing reads -31.5 ps on them); slew and hold repaired after global routing | top-signoff-4 |
+| top cells at synthesis | at most 48,000 (1.5 times the planned 32,000) | 42,934 by the size check of `signoff`, which passes (47,011 with buffers and ties) | top-signoff-5 on top-synth-5, 25428a2 |
+| setup at SS, top | 909 ps | -37.0 ps on 3 endpoints, routed and extracted after flavour swaps (-119.1 ps before them); flat timing the same, every path across the slice boundary met | top-route-5b, top-signoff-5, 03d242a; check-flat-timing |
+| hold, top | no negative slack | met at SS, -0.9 ps at FF on 2 input ports of the feature stream (flat timing reads -27.8 ps on them); slew and hold repaired after global routing | top-signoff-5, check-flat-timing on top-route-5b |
 | insertion delay through the hierarchy | at most 600 ps | 505.0 to 701.3 ps at SS (2,571 pins over) | check-clock-tree on top-route-5 |
 | skew | 100 ps in all, 40 ps inside the slice | 196.3 ps through the hierarchy at SS; 72.4 ps inside the slice | check-clock-tree on top-route-5 |
-| SLVT share | at most 25% of cells | slice 19.9%, top 16.1%, engine 19.0% | check-vt-share on top-route-5 |
+| SLVT share | at most 25% of cells | slice 19.9%, top 16.1%, engine 19.0% | check-vt-share on top-route-5b |
 | slice utilization | 53% | 56.0% routed, judged within 5 points | check-utilization |
 | channels between slices | at most 12 um | 11.958 um | check-utilization on top-route-5 |
-| routing of the top | no overflow, no violations | global route 0 overflow; detailed route 0 violations, 1,433,496 um of wire; signoff routing and LVS pass | top-route-5, top-signoff-4 |
+| routing of the top | no overflow, no violations | global route 0 overflow; detailed route 0 violations, 1,433,496 um of wire; signoff routing and LVS pass | top-route-5, top-signoff-5 |
 | static IR in the slice | 0.5% of its share | 0.304% VDD, 0.320% VSS | slice-signoff-3 |
 | static IR at 1.25 times virus power | at most 3% per rail | 2.06% VDD, 1.62% VSS, flat across the levels, with the slice's measured power and the top's estimated power | check-flat-ir on top-route-5 |
-| power and static IR of the top in signoff | IR within 5% at the workload's power | 279.7 mW on the workload window at TT, 1.61% VDD (11.2 mV) and 1.17% VSS from the bumps | top-signoff-4 |
-| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-3, top-signoff-4 |
-| bench | every run passes | 5 top runs and 3 slice runs pass, and every gate-level run of the top passes from four starts | top-signoff-4 |
-| coverage | 90% of lines and branches | slice 98.7% and 97.9%; top 97.7% and 96.2% | bench upkeep runs, 3805290; top-signoff-4 |
-| mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-4 |
+| power and static IR of the top in signoff | IR within 5% at the workload's power | 279.7 mW on the workload window at TT, 1.61% VDD (11.2 mV) and 1.17% VSS from the bumps | top-signoff-5 |
+| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-3, top-signoff-5 |
+| bench | every run passes | 5 top runs and 3 slice runs pass, and every gate-level run of the top passes from four starts | top-signoff-5 |
+| coverage | 90% of lines and branches | slice 98.7% and 97.9%; top 97.7% and 96.2% | bench upkeep runs, 3805290; top-signoff-5 |
+| mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-5 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | check-scan-shift on top-route-5 |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on 2610099 |
 
@@ -74,13 +74,13 @@ Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
-The figures of the top come from top-route-5 and top-signoff-4, built by `make cts-top`, `make route-top` and `make views-top` from the files of 2610099 (RTL as last changed in ca736e0, synthesis hook of 25428a2). 03d242a changes the post-route stage after that run (hold by flavour to a 10 ps margin, slew drivers to SLVT), so a clean `make` runs that stage, the final stage and the views again; on a copy of top-route-5's routed top it gave flow hold +0.6 ps (was +0.1) and left one of three slew misses. Later commits change documents, run records and the pending list only.
+The figures of the top come from top-route-5b and top-signoff-5, built by `make cts-top`, `make route-top` and `make views-top` (RTL as last changed in ca736e0, synthesis hook of 25428a2, flow of 2610099 up to detailed routing and of 03d242a from the post-route stage on). Later commits change documents, run records and the pending list only.
 
 - The clock tree misses its limits, and it is the first cause of what else misses. Tuning cell flavours after routing cut the top's registers more than 45 ps from the mean arrival from 3,645 to 2,286 on the flow's extraction, but signoff counts 2,163 of 9,463 port registers over 45.45 ps at SS (worst 109.7 ps) and 81 clock pins over 60 ps of slew at TT (199.6 ps). Our script reads 505.0 to 701.3 ps of insertion at SS through the hierarchy against 600 ps, and 196.3 ps of skew against 100 ps. This tree is wider than that of top-route-3 (956 registers over before tuning). The scan chains, stitched by location before the tree, join registers of branches up to 216 ps apart. The slice's own skew (72.4 ps) is over its 40 ps share.
 - Setup misses by 37.0 ps at SS on 3 endpoints, from the activation refill's issue flags into the state access's read pointer, with the launching register clocked 84 ps after the capturing one. The flavour swaps after routing are spent on these paths.
-- Hold misses by 4.7 ps at FF on 6 input ports of the feature stream into the decoder's queue, which the flow read at +0.1 ps; our flat timing reads -31.5 ps on the same paths, and that difference is not traced yet. Hold elsewhere is met: slew and hold are now repaired after global routing, on the estimate that follows the routed clock (`runs/top_route5.rst`).
-- 3 pins exceed the 320 ps slew limit at SS (342 ps), on the net of an HB delay cell that the hold repair put on a long wire.
-- The RTL comparison passes every compare item on the routed top, with 58 of 37,056 points settled by random runs rather than proof. Its run in top-signoff-4 failed only on the pending row of the earlier netlist, which is now removed.
+- Hold misses by 0.9 ps at FF on 2 input ports of the feature stream into the decoder's queue, which the flow reads at +0.6 ps; our flat timing reads -27.8 ps on the same paths, and that difference is not traced yet. Hold elsewhere is met: slew and hold are now repaired after global routing, on the estimate that follows the routed clock (`runs/top_route5.rst`).
+- One pin exceeds the 320 ps slew limit at SS (325.2 ps).
+- The RTL comparison failed in the whole run top-signoff-5 (38 registers, 192 slice inputs), after it switched to a second, register-merging read of the RTL. Run alone on the same files it passes every item in 225 s, as it did in top-signoff-4; the two final netlists differ only in cell flavours. That run shared the machine with 12 threads of other work, so the outcome seems to follow load or time; this is not proved, and the row is marked `tool:`. 58 of 37,056 compare points rest on random runs rather than proof.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
 - The RTL is not frozen, and no die outline is frozen. The top is 635.8 x 342.36 um and the slice 147.258 x 103.68 um (slice-signoff-3, 56.0% utilization routed).
 - The full top bench takes about 66 s (top-signoff-4), over the 40 s that keeps gate-level and mutant runs short. The workload alone is one full-batch timestep of about 1.05 million cycles.
