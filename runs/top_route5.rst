@@ -262,8 +262,8 @@ Flat timing on top-route-5b (``make check-flat-timing``)::
     setup -37.0 ps; bist fast: hold -27.5 ps
 
 SLVT share on top-route-5b: top 16.1% (10,611 of 65,976 cells). The other own
-scripts were not run again on top-route-5b, because flavour swaps change
-neither chains, reset logic, placement nor the power estimate they read.
+scripts were not run again on top-route-5b; their figures above are those of
+top-route-5, which differs from it only in cell flavours.
 
 What is left, and why
 ---------------------
