@@ -99,7 +99,7 @@ TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platfor
 
 cts-top: place-top
 	$(stage) --name top-cts --stamp $(TOP)/cts.stamp --after $(TOP)/place.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/cts_pre.tcl flow/herse_top/cts_post.tcl flow/herse_top/func.sdc \
+	  --inputs $(TOP_ROUTE) flow/herse_top/cts_pre.tcl flow/herse_top/cts_post.tcl flow/herse_top/clock_balance.tcl flow/herse_top/func.sdc \
 	  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc --log $(TOP)/cts.log \
 	  -- $(call orfs_route,herse_top,do-4_1_cts do-4_cts)
 	$(call report,herse_top,4_cts,cts)

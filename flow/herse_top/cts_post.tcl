@@ -92,6 +92,12 @@ proc split_slow_clock_nets {limit} {
   }
   return [list [llength $slow] $index]
 }
+# Leaf buffers beside their registers (clock_balance.tcl)
+source [file join [file dirname [info script]] clock_balance.tcl]
+utl::info FLW 983 "cts_post: [relocate_leaf_buffers] leaf clock buffers moved to their registers"
+detailed_placement
+estimate_parasitics -placement
+
 lassign [split_slow_clock_nets $::env(TOP_CLOCK_SPLIT_SLEW_PS)] split_nets split_buffers
 utl::info FLW 975 "cts_post: $split_nets clock nets split with $split_buffers buffers (load slew over $::env(TOP_CLOCK_SPLIT_SLEW_PS) ps)"
 detailed_placement
@@ -219,9 +225,17 @@ foreach side {west east} {
     }
     set tap_net [clock_net clk_core_slices_tap_[expr {int($x)}]]
     set tap [clock_buffer clkbuf_slices_tap_[expr {int($x)}] $x $spine_y $net $tap_net]
+    # Each slice pin gets a buffer of its own beside it. From the tap alone,
+    # 64 um of wire to each of the column's two pins gave them 84 to 88 ps of
+    # slew at SS on top-route-5 against the 60 ps limit.
     foreach iterm [dict get $columns $x] {
+      lassign [pin_center $iterm] px py
+      set by [expr {$py > $spine_y ? $py - $::env(TOP_SLICE_PIN_BUFFER_UM) : $py + $::env(TOP_SLICE_PIN_BUFFER_UM)}]
+      set slice_name [string map {\\ {} [ _ ] _} [[$iterm getInst] getName]]
+      set pin_net [clock_net clk_core_slices_pin_$slice_name]
+      clock_buffer clkbuf_slices_pin_$slice_name $px $by $tap_net $pin_net
       $iterm disconnect
-      $iterm connect $tap_net
+      $iterm connect $pin_net
     }
     lappend taps $tap
     set slices {}
@@ -273,6 +287,13 @@ for {set round 0} {$round < 12} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Gated branches and leaves balanced against each other (clock_balance.tcl)
+if {[env_var_equals TOP_CLOCK_BALANCE 0]} {
+  utl::warn FLW 982 "cts_post: branch balance skipped (TOP_CLOCK_BALANCE=0)"
+} else {
+  balance_clock_branches
 }
 
 # Balance: a slice's flops sit TOP_SLICE_LATENCY_PS behind its pin. A chain

@@ -40,8 +40,27 @@ export HERSE_SDC = $(HERSE_ROOT)/flow/herse_top/func.sdc
 export TOP_SLICE_LATENCY_PS = 274
 # spacing of the slice branch's buffers (um)
 export TOP_SLICE_BUFFER_PITCH ?= 60
+# distance of each slice pin's own buffer from the pin, towards the spine (um)
+export TOP_SLICE_PIN_BUFFER_UM ?= 3
 # a clock net whose loads see more slew than this at SS is split (cts_post.tcl)
 export TOP_CLOCK_SPLIT_SLEW_PS ?= 80
+# branch balance after the tree (clock_balance.tcl): a group of registers more
+# than TOP_CLOCK_BALANCE_TOL_PS from the median arrival is padded with
+# TOP_CLOCK_PAD_CELL buffers of about TOP_CLOCK_PAD_PS each, or moved to an
+# earlier clock net within TOP_CLOCK_BALANCE_REACH_UM um that has fewer than
+# TOP_CLOCK_BALANCE_MAX_LOADS loads, counting TOP_CLOCK_BALANCE_WIRE_PS per um
+# of wire; leaves move only with TOP_CLOCK_BALANCE_LEAF_MOVES=1; the report
+# counts the registers more than TOP_CLOCK_BALANCE_WINDOW_PS from the mean
+# (5% of the period)
+export TOP_CLOCK_BALANCE ?= 1
+export TOP_CLOCK_BALANCE_TOL_PS ?= 10
+export TOP_CLOCK_PAD_CELL ?= BUFx4_ASAP7_75t_L
+export TOP_CLOCK_PAD_PS ?= 20
+export TOP_CLOCK_BALANCE_REACH_UM ?= 80
+export TOP_CLOCK_BALANCE_WIRE_PS ?= 0.3
+export TOP_CLOCK_BALANCE_WINDOW_PS ?= 45.45
+export TOP_CLOCK_BALANCE_LEAF_MOVES ?= 0
+export TOP_CLOCK_BALANCE_MAX_LOADS ?= 6
 
 # global and detailed routing, signals on M2 to M7 (config.mk)
 # Setup repair after global routing spent 15 minutes on the first 1,000 of
