@@ -184,3 +184,17 @@ On top-route-5b, after the post-route stage of 03d242a (`top_route5.rst`)::
 
 Setup at SS now has no hold miss beside it. Sign-off reads -0.9 ps on the same
 input-port paths that this check reads at -27.8 ps.
+
+The difference is traced to the reference of the port budgets. The SDC sets
+each port's delays against the register nearest the mean clock arrival
+(``at_mean_arrival`` in sign-off's ``sdc.tcl``), and that mean is taken over
+every register of the clock in the session. Sign-off times the top with the
+slices as blocks, so its mean is that of the top's own registers. In this
+check the slices are flat, and their 24,000 registers come into the mean. On
+top-route-5b at FF the check's report gives the slices' registers a mean of
+348.5 to 359.3 ps and the top's 9,490 a mean of 392.7 ps, so the mean over
+all of them is 365.5 ps, 27.2 ps earlier than the top's. The input delays
+then start 27.2 ps earlier, and the input-port hold reads that much worse:
+-27.8 ps here against -0.9 ps in sign-off, a difference of 26.9 ps. The
+paths themselves are the same. This is worked out from the report's figures;
+the check has not been run with the top's reference.
