@@ -302,6 +302,10 @@ this.
      - 100
 
 The top's own registers and SRAMs are balanced to the latency measured on the routed slice, not to its budget.
+After the tree builder the top's flow moves each leaf buffer to the centre of its registers, gives each slice clock
+pin a buffer beside it, and balances the branches behind each clock gate against the free registers: early groups get
+delay buffers ahead of their gate or leaf, and a late gate moves to an earlier clock net nearby
+(``flow/herse_top/clock_balance.tcl``).
 ``clk_noc`` serves only the west end of the spine.
 
 Clock gates (``herse_clock_gate``) sit on each SRAM clock, the weight buffers' bias registers, the holding register,

@@ -310,7 +310,7 @@ Gate-level runs
 all ones. On the routed top of top-route-2 every run on the final netlist stopped at the first clock edge, in an
 assertion of the slice's ``herse_mac_array``, because a slice's ``rst_n`` came from a plain flop of the top that let
 the slice run one cycle on random state. Each slice now has a reset synchronizer of its own, which ``rst_core_n``
-asserts at once. On top-route-3, top-route-4 and top-route-5 all ten gate-level runs pass from every start (top-signoff-2, top-signoff-3, top-signoff-4).
+asserts at once. On top-route-3, top-route-4, top-route-5 and top-route-6 all ten gate-level runs pass from every start (top-signoff-2, top-signoff-3, top-signoff-4, top-signoff-6).
 
 Timing exceptions within one clock
 ----------------------------------

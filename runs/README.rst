@@ -647,6 +647,39 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route5.rst`_
+   * - top-cts-5
+     - herse_top
+     - clock tree with leaf buffers at their registers, slice pin buffers and branch balance (5d45e97)
+     - -22.0
+     - -62
+     - -13.4 / -69.7
+     - 
+     - 
+     - 63,700
+     - 9,168 cells
+     - `top_route6.rst`_
+   * - top-route-6
+     - herse_top
+     - routes from top-cts-5, slew and hold repair after global route, flavour-only post-route stage
+     - -14.7
+     - -39
+     - met / met
+     - 0
+     - 0
+     - 66,665
+     - 9,628 cells
+     - `top_route6.rst`_
+   * - top-signoff-6
+     - herse_top
+     - whole signoff run, recorded: SIGNOFF FAIL (rtl after 33 minutes on its first read; passes alone in 219 s)
+     - -14.7
+     - -39
+     - met / met
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route6.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -683,3 +716,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route3.rst: top_route3.rst
 .. _top_route4.rst: top_route4.rst
 .. _top_route5.rst: top_route5.rst
+.. _top_route6.rst: top_route6.rst

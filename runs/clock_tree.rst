@@ -202,3 +202,17 @@ from synthesis with the arrays as flip-flops::
 The tree of this netlist is wider than that of top-route-3: 3,645 registers
 lay more than 45.5 ps from the mean on the extracted wires before the tuning,
 against 956. The slice's figures are unchanged.
+
+On the routed top of top-route-6 (flow of 5d45e97, `top_route6.rst`), with the
+leaf buffers at their registers, a buffer beside each slice pin and the
+branches balanced after the tree::
+
+    clock_tree: FAIL herse_top func SS FAIL: 1447 clock pins over 600 ps, latest 684.5 ps; skew 170.4 ps over
+    100 ps (273 pins outside the best window), insertion 514.1 to 684.5 ps; herse_top func FF FAIL: skew 162.1 ps
+    over 100 ps (379 pins outside the best window), insertion 338.1 to 500.2 ps
+
+The pins outside the best window fell from 2,497 to 273 at SS and from 2,152
+to 379 at FF, and no clock gate is over 600 ps any more. The span is still
+set by a few late branches, and the mean lies near 593 ps on the flow's
+extraction, so the late half of the top's registers passes 600 ps. The
+slice's figures are unchanged.

@@ -198,3 +198,17 @@ then start 27.2 ps earlier, and the input-port hold reads that much worse:
 -27.8 ps here against -0.9 ps in sign-off, a difference of 26.9 ps. The
 paths themselves are the same. This is worked out from the report's figures;
 the check has not been run with the top's reference.
+
+On the routed top of top-route-6 (`top_route6.rst`)::
+
+    flat_timing: FAIL func slow: setup -14.7 ps; func fast: hold -4.7 ps; bist slow: setup -14.7 ps; bist fast:
+    hold -5.4 ps
+    flat_timing: PASS shift slow: setup 576.8 ps (TNS 0.0 ps), hold 32.7 ps, slice sinks 482.3 to 612.7 ps
+    flat_timing: PASS shift fast: setup 679.0 ps (TNS 0.0 ps), hold 3.7 ps, slice sinks 318.0 to 414.0 ps
+    hold into a slice: worst slack 1.6 ps; hold out of a slice: worst slack 10.3 ps (func, FF)
+
+Setup equals sign-off's. Every hold miss at FF listed in the report is on the
+feature stream's input ports into the decoder's queue, where sign-off meets
+hold (+3.7 ps): at FF the slices' registers have a mean arrival of 346.9 to
+363.2 ps and the top's own 379.9 ps, so the flat mean again lies earlier than
+the top's, as traced above.

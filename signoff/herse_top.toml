@@ -1,6 +1,11 @@
 include = "signoff/herse_top.limits.toml"
 design = "designs/herse_top.json"
-patience = 4
+# Every tool's time-out, times this. Alone, the RTL comparison passes on
+# top-route-6 in 219 s with its first read of the RTL. In the whole run
+# top-signoff-6, at 4, that read's comparison ran 33 minutes, beside the DRC
+# deck, the gate-level runs and the mutants, before the check went on to a
+# second, register-merging read, which failed; top-signoff-5 ended the same.
+patience = 8
 
 [vars]
 slice = "build/flow/herse_slice/views"

@@ -2,11 +2,11 @@
 
 Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LSTM layer for up to 32 utterance streams in lockstep, with INT8 weights and activations and a 16-bit cell state. Eight copies of the hardened gate slice `herse_slice` (64 hidden units, 8 MAC lanes and four SRAMs each) sit in two rows around the scheduler top `herse_top`. The top fetches weight tiles over a 256-bit AXI4 master, keeps every stream's input and hidden vector in four 256x256 SRAMs, and broadcasts one activation word a cycle to all slices.
 
-![top routed](runs/top_route5.png)
+![top routed](runs/top_route6.png)
 
-The picture shows the routed top before fill (run top-route-5 in `runs/README.rst`). The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
+The picture shows the routed top before fill (run top-route-6 in `runs/README.rst`). The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top has been rebuilt from synthesis and taken to GDS and hand-off views (top-route-5b: routes of top-route-5 from the files of 2610099, post-route stage of 03d242a), and judged by a whole `signoff run` with its figures recorded in `runs/signoff.csv` (top-signoff-5). It ends in SIGNOFF FAIL with 25 checks passing, among them the gate-level runs, coverage (97.7% of lines, 96.2% of branches), mutants, DRC on the windows the deck drew, LVS, power (279.7 mW) and IR (1.61%). Setup misses by 37.0 ps on 3 endpoints, hold by 0.9 ps at FF on 2 input ports, 1 pin exceeds the slew limit by 5 ps, and the clock tree misses its port-skew and clock-slew limits. The RTL comparison failed in that loaded run, yet passes every item when run alone on the same files, as it did in top-signoff-4; it stands in a pending row marked `tool:`. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
+**Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top has been taken to GDS and hand-off views again from the clock tree on (top-route-6: placement of top-route-5, flow of 5d45e97), and judged by a whole `signoff run` with its figures recorded in `runs/signoff.csv` (top-signoff-6). It ends in SIGNOFF FAIL with 25 checks passing, among them the gate-level runs, coverage (97.7% of lines, 96.2% of branches), mutants, DRC on the windows the deck drew, LVS, power (279.7 mW) and IR (1.61%). Hold is met at every corner. Setup misses by 14.7 ps on 4 endpoints, 1 pin exceeds the slew limit by 10.6 ps, and the clock tree misses its port-skew limit on 230 of 9,463 port registers at SS and its clock-slew limit on 32 pins. The RTL comparison failed in that whole run after 33 minutes on its first read, yet passes every item in 219 s when run alone on the same files. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
 
 ## Targets and results
 
@@ -14,28 +14,28 @@ Each figure comes from the run named in the last column. The run records are in 
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,693 cycles at 8 lanes (limit 1,059,062), 527,346 at 16 lanes | bench test=workload in top-signoff-5 |
+| full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,693 cycles at 8 lanes (limit 1,059,062), 527,346 at 16 lanes | bench test=workload in top-signoff-6 |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-3, e36ca76 RTL with the flow of 015d399; repeated in this pass |
 | setup at SS, routed slice | 909 ps with 27 ps uncertainty and 5% OCV | +5.0 ps | slice-signoff-3 |
 | hold at FF, routed slice | no negative slack | +9.3 ps | slice-signoff-3 |
-| top cells at synthesis | at most 48,000 (1.5 times the planned 32,000) | 42,934 by the size check of `signoff`, which passes (47,011 with buffers and ties) | top-signoff-5 on top-synth-5, 25428a2 |
-| setup at SS, top | 909 ps | -37.0 ps on 3 endpoints, routed and extracted after flavour swaps (-119.1 ps before them); flat timing the same, every path across the slice boundary met | top-route-5b, top-signoff-5, 03d242a; check-flat-timing |
-| hold, top | no negative slack | met at SS, -0.9 ps at FF on 2 input ports of the feature stream (flat timing reads -27.8 ps on them); slew and hold repaired after global routing | top-signoff-5, check-flat-timing on top-route-5b |
-| insertion delay through the hierarchy | at most 600 ps | 505.0 to 701.3 ps at SS (2,571 pins over) | check-clock-tree on top-route-5 |
-| skew | 100 ps in all, 40 ps inside the slice | 196.3 ps through the hierarchy at SS; 72.4 ps inside the slice | check-clock-tree on top-route-5 |
-| SLVT share | at most 25% of cells | slice 19.9%, top 16.1%, engine 19.0% | check-vt-share on top-route-5b |
+| top cells at synthesis | at most 48,000 (1.5 times the planned 32,000) | 42,934 by the size check of `signoff`, which passes (47,011 with buffers and ties) | top-signoff-6 on top-synth-5, 25428a2 |
+| setup at SS, top | 909 ps | -14.7 ps on 4 endpoints, routed and extracted after flavour swaps (-139.2 ps before them); flat timing the same, every path across the slice boundary met | top-route-6, top-signoff-6, 5d45e97; check-flat-timing |
+| hold, top | no negative slack | met at every corner, +3.7 ps at FF; flat timing reads -4.7 ps at FF on input ports of the feature stream, against a mean clock arrival that takes in the slices' registers | top-signoff-6, check-flat-timing on top-route-6 |
+| insertion delay through the hierarchy | at most 600 ps | 514.1 to 684.5 ps at SS (1,447 pins over) | check-clock-tree on top-route-6 |
+| skew | 100 ps in all, 40 ps inside the slice | 170.4 ps through the hierarchy at SS; 72.4 ps inside the slice | check-clock-tree on top-route-6 |
+| SLVT share | at most 25% of cells | slice 19.9%, top 16.2%, engine 19.0% | check-vt-share on top-route-6 |
 | slice utilization | 53% | 56.0% routed, judged within 5 points | check-utilization |
-| channels between slices | at most 12 um | 11.958 um | check-utilization on top-route-5 |
-| routing of the top | no overflow, no violations | global route 0 overflow; detailed route 0 violations, 1,433,496 um of wire; signoff routing and LVS pass | top-route-5, top-signoff-5 |
+| channels between slices | at most 12 um | 11.958 um | check-utilization on top-route-6 |
+| routing of the top | no overflow, no violations | global route 0 overflow; detailed route 0 violations, 1,431,209 um of wire; signoff routing and LVS pass | top-route-6, top-signoff-6 |
 | static IR in the slice | 0.5% of its share | 0.304% VDD, 0.320% VSS | slice-signoff-3 |
-| static IR at 1.25 times virus power | at most 3% per rail | 2.06% VDD, 1.62% VSS, flat across the levels, with the slice's measured power and the top's estimated power | check-flat-ir on top-route-5 |
-| power and static IR of the top in signoff | IR within 5% at the workload's power | 279.7 mW on the workload window at TT, 1.61% VDD (11.2 mV) and 1.17% VSS from the bumps | top-signoff-5 |
-| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-3, top-signoff-5 |
-| bench | every run passes | 5 top runs and 3 slice runs pass, and every gate-level run of the top passes from four starts | top-signoff-5 |
-| coverage | 90% of lines and branches | slice 98.7% and 97.9%; top 97.7% and 96.2% | bench upkeep runs, 3805290; top-signoff-5 |
-| mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-5 |
-| scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | check-scan-shift on top-route-5 |
+| static IR at 1.25 times virus power | at most 3% per rail | 2.04% VDD, 1.64% VSS, flat across the levels, with the slice's measured power and the top's estimated power | check-flat-ir on top-route-6 |
+| power and static IR of the top in signoff | IR within 5% at the workload's power | 279.7 mW on the workload window at TT, 1.61% VDD (11.2 mV) and 1.17% VSS from the bumps | top-signoff-6 |
+| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-3, top-signoff-6 |
+| bench | every run passes | 5 top runs and 3 slice runs pass, and every gate-level run of the top passes from four starts | top-signoff-6 |
+| coverage | 90% of lines and branches | slice 98.7% and 97.9%; top 97.7% and 96.2% | bench upkeep runs, 3805290; top-signoff-6 |
+| mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-6 |
+| scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | check-scan-shift on top-route-6 |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on 2610099 |
 
 ## Repository
@@ -74,14 +74,14 @@ Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
-The figures of the top come from top-route-5b and top-signoff-5, built by `make cts-top`, `make route-top` and `make views-top` (RTL as last changed in ca736e0, synthesis hook of 25428a2, flow of 2610099 up to detailed routing and of 03d242a from the post-route stage on). Later commits change documents, run records and the pending list only.
+The figures of the top come from top-route-6 and top-signoff-6, built by `make cts-top`, `make route-top` and `make views-top` (RTL as last changed in ca736e0, synthesis hook of 25428a2, placement of top-route-5, flow of 5d45e97 from the clock tree on). Later commits change documents, run records, the pending list and the time-out factor of the top's `signoff` configuration only.
 
-- The clock tree misses its limits, and it is the first cause of what else misses. Tuning cell flavours after routing cut the top's registers more than 45 ps from the mean arrival from 3,645 to 2,286 on the flow's extraction, but signoff counts 2,163 of 9,463 port registers over 45.45 ps at SS (worst 109.7 ps) and 81 clock pins over 60 ps of slew at TT (199.6 ps). Our script reads 505.0 to 701.3 ps of insertion at SS through the hierarchy against 600 ps, and 196.3 ps of skew against 100 ps. This tree is wider than that of top-route-3 (956 registers over before tuning). The scan chains, stitched by location before the tree, join registers of branches up to 216 ps apart. The slice's own skew (72.4 ps) is over its 40 ps share.
-- Setup misses by 37.0 ps at SS on 3 endpoints, from the activation refill's issue flags into the state access's read pointer, with the launching register clocked 84 ps after the capturing one. The flavour swaps after routing are spent on these paths.
-- Hold misses by 0.9 ps at FF on 2 input ports of the feature stream into the decoder's queue, which the flow reads at +0.6 ps; our flat timing reads -27.8 ps on the same paths, and that difference is not traced yet. Hold elsewhere is met: slew and hold are now repaired after global routing, on the estimate that follows the routed clock (`runs/top_route5.rst`).
-- One pin exceeds the 320 ps slew limit at SS (325.2 ps).
-- The RTL comparison failed in the whole run top-signoff-5 (38 registers, 192 slice inputs), after it switched to a second, register-merging read of the RTL. Run alone on the same files it passes every item in 225 s, as it did in top-signoff-4; the two final netlists differ only in cell flavours. That run shared the machine with 12 threads of other work, so the outcome seems to follow load or time; this is not proved, and the row is marked `tool:`. 58 of 37,056 compare points rest on random runs rather than proof.
+- The clock tree still misses its limits, though by far less. The tree stage now puts each leaf buffer at its registers, gives each slice pin a buffer of its own, and balances the gated branches against the free registers (`flow/herse_top/clock_balance.tcl`). On the flow's extraction the registers more than 45.5 ps from the mean fell from 3,645 to 804 before the post-route tuning and from 2,286 to 474 after it. Signoff counts 230 of 9,463 port registers over 45.45 ps at SS (worst 103.1 ps; 2,163 on top-route-5b), and 32 clock pins over 60 ps of slew at TT (189.8 ps; 81 before). Our script reads 514.1 to 684.5 ps of insertion at SS through the hierarchy against 600 ps, and 170.4 ps of skew against 100 ps. The balance reads the placement estimate only: the gates it moved onto far nets come out late on the routed wires, and a few leaves whose registers lie far apart keep high slew (`runs/top_route6.rst`). The slice's own skew (72.4 ps) is over its 40 ps share.
+- Setup misses by 14.7 ps at SS on 4 endpoints, from the activation refill's issue flag into the enable of a command clock gate in the state access. The flavour-only post-route stage took setup from -139.2 ps to -14.7 ps and has nothing left to swap on these paths.
+- One pin exceeds the 320 ps slew limit at SS (330.6 ps, on frame write data bit 144), whose driver is already SLVT. Like the setup misses, it needs cells added or resized after routing, which the post-route stage does not do.
+- Hold is met at every corner in signoff (+3.7 ps at FF). Our flat timing reads -4.7 ps at FF on input ports of the feature stream: it counts the port budgets from a mean clock arrival that takes in the slices' registers, which lies earlier than the top's own (`runs/flat_timing.rst`).
+- The RTL comparison failed in the whole runs top-signoff-5 and top-signoff-6 (38 registers, 192 slice inputs) after it went on to a second, register-merging read of the RTL; in top-signoff-6 its first read had run 33 minutes. Run alone on the same files it passes every item in 219 s with the first read. The time-out factor `patience` of the top's configuration is now 8 (it was 4). 58 of 37,056 compare points rest on random runs rather than proof.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
 - The RTL is not frozen, and no die outline is frozen. The top is 635.8 x 342.36 um and the slice 147.258 x 103.68 um (slice-signoff-3, 56.0% utilization routed).
-- The full top bench takes about 66 s (top-signoff-4), over the 40 s that keeps gate-level and mutant runs short. The workload alone is one full-batch timestep of about 1.05 million cycles.
+- The top bench runs take about 81 s in all (top-signoff-6), over the 40 s that keeps gate-level and mutant runs short. The workload alone is one full-batch timestep of about 1.05 million cycles.
 - Seven mutant survivors remain, and `doc/verification.rst` lists each one with the reason.
