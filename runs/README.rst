@@ -680,6 +680,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route6.rst`_
+   * - top-signoff-7
+     - herse_top
+     - whole signoff run at patience 8, recorded: SIGNOFF FAIL (rtl as in top-signoff-6; every figure the same)
+     - -14.7
+     - -39
+     - met / met
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route6.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -183,9 +183,36 @@ register-merging read of the RTL. The folder of its first read was written at
 ran 33 minutes in the whole run. Run alone on the same files after it
 (``signoff run --only rtl``, nothing else on the machine), the check passes
 all 7 items in 219 s with the first read. 58 of 37,056 compare points rest
-on 20,000 random cycles rather than proof. ``patience`` in
-``signoff/herse_top.toml``, which multiplies every tool's time-out, is now 8
-(it was 4).
+on 20,000 random cycles rather than proof.
+
+Signoff again with a longer time-out (top-signoff-7)
+----------------------------------------------------
+
+``patience`` in ``signoff/herse_top.toml`` multiplies every tool's time-out.
+A second whole ``signoff run --record`` on the same files with ``patience = 8``
+(it was 4), with nothing else on the machine, took 52 minutes and ended the
+same:
+
+.. code-block:: text
+
+    SIGNOFF FAIL herse_top (not signed off): 25 passed; failed: rtl; open: slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+Every figure equals top-signoff-6's except the bench's run time (76.7 s
+against 81.4 s). The RTL comparison failed on the same 38 registers and 192
+slice inputs. In each of the three whole runs that failed it, the folder of
+the check's second read was written 33 to 34 minutes after that of its first
+read (top-signoff-5: 08:52:55 to 09:27:08; top-signoff-6: 13:20:57 to
+13:53:50; top-signoff-7: 14:13:50 to 14:47:07), while alone the check ends on
+its first read in 219 s. During top-signoff-7's first read, ABC was seen
+running at a conflict limit of 100 and then on single points; the files of
+the other runs keep only the last ABC call, so their earlier calls are not
+known. The outcome does not follow the time-out, and it did not follow the
+load either: top-signoff-5 shared the machine with 12 other threads,
+top-signoff-6 with one or two, top-signoff-7 with none. The item stands in a
+pending row marked ``tool:``; ``equiv`` (the final netlist against the
+synthesized one) passes in every whole run, and the check itself passes
+alone. Why the whole run goes on to the second read is not known here.
 
 Every other check passes, among them gatesim, coverage (97.7% of lines, 96.2%
 of branches), mutants with the seven listed survivors, DRC on 448 of 2,240

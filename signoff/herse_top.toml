@@ -1,10 +1,9 @@
 include = "signoff/herse_top.limits.toml"
 design = "designs/herse_top.json"
-# Every tool's time-out, times this. Alone, the RTL comparison passes on
-# top-route-6 in 219 s with its first read of the RTL. In the whole run
-# top-signoff-6, at 4, that read's comparison ran 33 minutes, beside the DRC
-# deck, the gate-level runs and the mutants, before the check went on to a
-# second, register-merging read, which failed; top-signoff-5 ended the same.
+# Every tool's time-out, times this. It was 4 up to top-signoff-6 and is 8
+# from top-signoff-7 on, the last recorded run. The whole run's RTL comparison
+# ended the same at both (runs/top_route6.rst), so the factor is not what
+# decides that check.
 patience = 8
 
 [vars]
