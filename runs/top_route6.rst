@@ -83,14 +83,15 @@ On that estimate the registers spread again: 573.4 to 771.8 ps around
 632.0 ps at SS, 419 of 9,482 more than 45.45 ps from the mean (404 late, 256
 of them in the tile mover), against 44 on the placement estimate. The worst
 clock-gate input there sees 239.9 ps of slew. The balance reads the
-placement estimate only, and the gates that it moved onto far nets are the
-ones that the routed wires make late.
+placement estimate only; which of the gates it moved come out late here was
+not traced gate by gate.
 
 The worst setup path at the global route, -148.0 ps into
 ``u_tile_fetch/u_mover/walk_mask[0]``, is launched at 686.6 ps and captured
-at 546.0 ps, the capture clock taken 5% early: of the 140.6 ps, about 60 ps
-is the early and late derate on clock paths that share only the root, and the
-rest the spread of the branches.
+at 546.0 ps, the capture clock taken 5% early: of the 140.6 ps between the
+two clock arrivals, about 60 ps is the 5% early and late derate on clock paths
+that share little more than the root (24.5 ps of it comes back as
+reconvergence credit), and the rest the spread of the branches.
 
 Detailed route and post-route stage
 -----------------------------------
@@ -171,7 +172,7 @@ refill into the enable of the state access's command clock gate for slice 3
 (``u_state_access/g_slice[3].u_command_gate/u_icg/ENA``). The slew miss is the
 input of buffer ``place22141`` on frame write data bit 144, whose driver the
 post-route stage has already moved to SLVT. The clock pins over 60 ps lie on
-a few leaves whose registers the routes reach late: the tile loader's
+a few leaves: the tile loader's
 ``wfill_data[2]`` (189.8 ps), ten registers of the first activation column
 and of the top's BIST read data (163 to 169 ps), and the batch former's
 status registers (about 130 ps).
@@ -242,12 +243,12 @@ What this pass leaves open
 --------------------------
 
 - The balance reads the placement estimate. On the global-route estimate
-  the gates it moved onto far nets come out late, 404 registers over the
-  window at the global route against 44 on the placement estimate, and 230
-  at SS in signoff. It should move gates only within a shorter reach, and
-  check the balance again on the global-route estimate before hold repair.
-- The clock-pin slew misses sit on leaves whose registers lie far apart.
-  The split of slow nets uses the same placement estimate, which reads these
-  leaves under its 80 ps threshold.
+  the registers over the window are 419 (404 late, 256 of them in the tile
+  mover) against 44 on the placement estimate, and 230 at SS in signoff.
+  Moves within a shorter reach, and a second balance on the global-route
+  estimate ahead of the hold repair, are the next steps; neither is run yet.
+- The clock-pin slew misses sit on a few leaves. The split of slow nets
+  reads the same placement estimate; why the routed wires give these leaves
+  high slew was not traced.
 - The setup and slew misses need added or resized cells, which the
   flavour-only post-route stage does not make.

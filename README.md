@@ -76,7 +76,7 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The figures of the top come from top-route-6 and top-signoff-6, built by `make cts-top`, `make route-top` and `make views-top` (RTL as last changed in ca736e0, synthesis hook of 25428a2, placement of top-route-5, flow of 5d45e97 from the clock tree on). The whole runs top-signoff-6 and top-signoff-7 judged the same files. Later commits change documents, run records, the pending list and the time-out factor of the top's `signoff` configuration only.
 
-- The clock tree still misses its limits, though by far less. The tree stage now puts each leaf buffer at its registers, gives each slice pin a buffer of its own, and balances the gated branches against the free registers (`flow/herse_top/clock_balance.tcl`). On the flow's extraction the registers more than 45.5 ps from the mean fell from 3,645 to 804 before the post-route tuning and from 2,286 to 474 after it. Signoff counts 230 of 9,463 port registers over 45.45 ps at SS (worst 103.1 ps; 2,163 on top-route-5b), and 32 clock pins over 60 ps of slew at TT (189.8 ps; 81 before). Our script reads 514.1 to 684.5 ps of insertion at SS through the hierarchy against 600 ps, and 170.4 ps of skew against 100 ps. The balance reads the placement estimate only: the gates it moved onto far nets come out late on the routed wires, and a few leaves whose registers lie far apart keep high slew (`runs/top_route6.rst`). The slice's own skew (72.4 ps) is over its 40 ps share.
+- The clock tree still misses its limits, though by far less. The tree stage now puts each leaf buffer at its registers, gives each slice pin a buffer of its own, and balances the gated branches against the free registers (`flow/herse_top/clock_balance.tcl`). On the flow's extraction the registers more than 45.5 ps from the mean fell from 3,645 to 804 before the post-route tuning and from 2,286 to 474 after it. Signoff counts 230 of 9,463 port registers over 45.45 ps at SS (worst 103.1 ps; 2,163 on top-route-5b), and 32 clock pins over 60 ps of slew at TT (189.8 ps; 81 before). Our script reads 514.1 to 684.5 ps of insertion at SS through the hierarchy against 600 ps, and 170.4 ps of skew against 100 ps. The balance reads the placement estimate only, and the spread it reaches there (44 registers over the window) does not hold on the global-route estimate (419, 404 of them late) or on the routed wires; a few leaves keep high clock-pin slew, for a reason not traced yet (`runs/top_route6.rst`). The slice's own skew (72.4 ps) is over its 40 ps share.
 - Setup misses by 14.7 ps at SS on 4 endpoints, from the activation refill's issue flag into the enable of a command clock gate in the state access. The flavour-only post-route stage took setup from -139.2 ps to -14.7 ps and has nothing left to swap on these paths.
 - One pin exceeds the 320 ps slew limit at SS (330.6 ps, on frame write data bit 144), whose driver is already SLVT. Like the setup misses, it needs cells added or resized after routing, which the post-route stage does not do.
 - Hold is met at every corner in signoff (+3.7 ps at FF). Our flat timing reads -4.7 ps at FF on input ports of the feature stream: it counts the port budgets from a mean clock arrival that takes in the slices' registers, which lies earlier than the top's own (`runs/flat_timing.rst`).
