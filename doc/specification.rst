@@ -305,7 +305,10 @@ The top's own registers and SRAMs are balanced to the latency measured on the ro
 After the tree builder the top's flow moves each leaf buffer to the centre of its registers, gives each slice clock
 pin a buffer beside it, and balances the branches behind each clock gate against the free registers: early groups get
 delay buffers ahead of their gate or leaf, and a late gate moves to an earlier clock net nearby
-(``flow/herse_top/clock_balance.tcl``).
+(``flow/herse_top/clock_balance.tcl``). After routing, the post-route stage reads the extracted arrivals at SS and FF
+and takes out single-load buffers above late branches or puts a delay buffer ahead of early leaves and gates, where no
+near-critical setup or hold path loses slack (``flow/herse_top/clock_eco.py``). Registers more than 30 um from their
+leaf buffer get a leaf buffer of their own.
 ``clk_noc`` serves only the west end of the spine.
 
 Clock gates (``herse_clock_gate``) sit on each SRAM clock, the weight buffers' bias registers, the holding register,

@@ -79,11 +79,12 @@ signoff-slice: views-slice
 # ---------------------------------------------------------------- top
 
 # The top's view writer is the slice's script, which takes the level from the
-# flow's variables. The post-route stage changes cell flavours only
-# (ECO_NEW_CELLS=0). With added cells its detailed route of the touched nets
-# stopped twice at the start of the third pass on a pin without access point
+# flow's variables. The post-route stage leaves out the resizer's repairs
+# (ECO_NEW_CELLS=0). With them its detailed route of the touched nets stopped
+# twice at the start of the third pass on a pin without access point
 # (DRT-1231), each time after 25 minutes (top-route-4), so slew and hold are
-# repaired after global routing (grt_post.tcl).
+# repaired after global routing (grt_post.tcl). The stage's own sizes and
+# clock edits (TOP_ECO_*) are routed through the incremental global router.
 # Slew margin of that repair (percent): top-route-4, repaired there at no
 # margin, had 229 slew misses on the extracted wires.
 TOP_GRT_SLEW_MARGIN ?= 20
@@ -91,6 +92,29 @@ TOP_GRT_SLEW_MARGIN_AFTER_HOLD ?= 10
 # hold slack (ps) that a driver keeps when the post-route stage moves it to
 # SLVT for a slew miss
 TOP_ECO_SLEW_HOLD_FLOOR ?= 30
+# Sizes and clock edits after routing (route_eco.tcl, clock_eco.py): setup
+# paths under the target get larger drives, the tree gets up to
+# TOP_ECO_CLOCK_EDITS buffers removed or added for a window narrower by the
+# margin, and registers more than TOP_ECO_FAR_UM from their leaf get a leaf
+# buffer of their own. On top-route-6 every clock pin over 60 ps of slew at
+# TT sat 50 to 120 um from its leaf, beside a cluster at the leaf.
+TOP_ECO_RESIZE ?= 1
+TOP_ECO_SETUP_TARGET_PS ?= 10
+TOP_ECO_SIZE_SLEW_PS ?= 60
+TOP_ECO_CLOCK ?= 1
+TOP_ECO_CLOCK_MARGIN_PS ?= 5
+TOP_ECO_CLOCK_EDITS ?= 40
+TOP_ECO_CLOCK_SETUP_LIST_PS ?= 40
+TOP_ECO_CLOCK_HOLD_LIST_PS ?= 25
+TOP_ECO_CLOCK_SETUP_FLOOR_PS ?= 5
+TOP_ECO_CLOCK_HOLD_FLOOR_PS ?= 5
+TOP_ECO_FAR_UM ?= 30
+TOP_ECO_LEAF_CELL ?= BUFx6f_ASAP7_75t_SL
+TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
+  TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_CLOCK_MARGIN_PS=$(TOP_ECO_CLOCK_MARGIN_PS) \
+  TOP_ECO_CLOCK_EDITS=$(TOP_ECO_CLOCK_EDITS) TOP_ECO_CLOCK_SETUP_LIST_PS=$(TOP_ECO_CLOCK_SETUP_LIST_PS) \
+  TOP_ECO_CLOCK_HOLD_LIST_PS=$(TOP_ECO_CLOCK_HOLD_LIST_PS) TOP_ECO_CLOCK_SETUP_FLOOR_PS=$(TOP_ECO_CLOCK_SETUP_FLOOR_PS) \
+  TOP_ECO_CLOCK_HOLD_FLOOR_PS=$(TOP_ECO_CLOCK_HOLD_FLOOR_PS) TOP_ECO_FAR_UM=$(TOP_ECO_FAR_UM) TOP_ECO_LEAF_CELL=$(TOP_ECO_LEAF_CELL)
 
 TOP_VIEWS = $(TOP)/views
 TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platform.mk
@@ -115,10 +139,11 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb --log $(TOP)/route.log \
 	  -- $(call orfs_route,herse_top,do-5_2_route do-5_3_fillcell)
 	$(stage) --name top-route-eco --stamp $(TOP)/route_eco.stamp --after $(TOP)/route.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/route_eco.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
+	  --inputs $(TOP_ROUTE) flow/herse_top/route_eco.tcl flow/herse_top/clock_eco.py flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_eco.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=10 ECO_NEW_CELLS=0 TOP_ECO_SLEW_HOLD_FLOOR=$(TOP_ECO_SLEW_HOLD_FLOOR))
+	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=10 ECO_NEW_CELLS=0 TOP_ECO_SLEW_HOLD_FLOOR=$(TOP_ECO_SLEW_HOLD_FLOOR) \
+	    $(TOP_ECO_VARS))
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_eco.stamp \

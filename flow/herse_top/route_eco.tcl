@@ -554,6 +554,510 @@ tune_clock_flavours 6
 # costs, without them a swap must keep 15 ps of hold
 repair_setup_by_flavour 4 [expr {$::env(ECO_NEW_CELLS) ? -1000.0 : 15.0}]
 
+# Sizes and clock edits on the extracted wires
+# Setup and slew misses that no flavour mends get larger drives, and the
+# clock tree gets buffers taken out or put in where whole branches lie
+# outside the port-skew window (clock_eco.py). Far registers of a leaf get a
+# leaf of their own. Cells resized or added here are placed and their nets
+# routed again below.
+proc drive_of {master} {
+  if {[regexp {^(.+?)x(p\d+|\d+p\d+|\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> base drive fast flavour]} {
+    return [list $base [expr {[string map {p .} $drive] + 0.0}] $flavour]
+  }
+  return {}
+}
+
+proc is_dont_use {master} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc larger_master {master} {
+  lassign [drive_of $master] base drive flavour
+  if {$base eq ""} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      lassign [drive_of $name] other_base other_drive other_flavour
+      if {$other_base eq $base && $other_flavour eq $flavour && $other_drive > $drive
+          && $other_drive < $best_drive && ![is_dont_use $name]} {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+proc output_hold {inst} {
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [sta_pin $iterm] slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} {
+        set hold $slack
+      }
+    }
+  }
+  return $hold
+}
+
+# Each round sizes up one cell a failing path, the one with the slowest
+# output edge past TOP_ECO_SIZE_SLEW_PS, and a round that leaves the worst
+# slack lower is undone. On top-route-6, sizing every cell of the failing
+# paths at once took setup from -14.7 to -43.2 ps, while the slowest cell
+# alone (an inverter with 188 ps at the clock gate's enable) took the worst
+# path to +4.6 ps.
+proc output_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta_pin $iterm]
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [sta::pin_property $pin $property]
+        if {[string is double -strict $value] && $value > $slew} {
+          set slew $value
+        }
+      }
+    }
+  }
+  return $slew
+}
+
+proc size_setup_paths {rounds target hold_floor} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup >= $target} {
+      break
+    }
+    # the paths are read in full first, since a slack query can free them
+    set path_cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![is_clock_cell $inst]
+            && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+          lappend cells $inst
+        }
+      }
+      lappend path_cells $cells
+    }
+    set candidates [dict create]
+    foreach cells $path_cells {
+      set slowest ""
+      set slowest_slew $::env(TOP_ECO_SIZE_SLEW_PS)
+      foreach inst $cells {
+        if {[larger_master [[$inst getMaster] getName]] eq "" || [output_hold $inst] <= $hold_floor} {
+          continue
+        }
+        set slew [output_slew $inst]
+        if {$slew > $slowest_slew} {
+          set slowest $inst
+          set slowest_slew $slew
+        }
+      }
+      if {$slowest ne ""} {
+        dict set candidates [$slowest getName] $slowest
+      }
+    }
+    set chosen {}
+    dict for {name inst} $candidates {
+      lappend chosen [list $inst [$inst getMaster] [larger_master [[$inst getMaster] getName]]]
+    }
+    foreach entry $chosen {
+      lassign $entry inst old new
+      $inst swapMaster $new
+    }
+    sta::find_timing -full_update
+    set now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$now < $setup} {
+      foreach entry $chosen {
+        lassign $entry inst old new
+        $inst swapMaster $old
+      }
+      sta::find_timing -full_update
+      utl::info FLW 964 [format "route_eco: setup %.1f ps, %d cells sized up gave %.1f ps and were put back" \
+        $setup [llength $chosen] $now]
+      break
+    }
+    lappend ::sized_cells {*}$chosen
+    utl::info FLW 964 [format "route_eco: setup %.1f ps, %d cells sized up, now %.1f ps" $setup [llength $chosen] $now]
+    if {[llength $chosen] == 0} {
+      break
+    }
+  }
+}
+
+proc slew_drivers {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set inst [driver_of $pin]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return $drivers
+}
+
+proc size_slew_drivers {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [slew_drivers]
+    set sized 0
+    dict for {name inst} $drivers {
+      set master [larger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        lappend ::sized_cells [list $inst [$inst getMaster] $master]
+        $inst swapMaster $master
+        incr sized
+      }
+    }
+    sta::find_timing -full_update
+    utl::info FLW 965 [format "route_eco: %d slew drivers, %d sized up, %d slew misses left" \
+      [dict size $drivers] $sized [sta::max_slew_violation_count]]
+    if {$sized == 0} {
+      break
+    }
+  }
+}
+
+# Clock arrivals at SS and FF without the derates: in this session the
+# late arrival is the slow corner's and the early one the fast corner's.
+proc corner_arrivals {pin} {
+  return [list [expr {[sta::pin_property $pin arrival_max_rise] / 1.05}] \
+    [expr {[sta::pin_property $pin arrival_min_rise] / 0.95}]]
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc corner_spread {label} {
+  set slow {}
+  set fast {}
+  foreach pin $::sinks {
+    lassign [corner_arrivals $pin] late early
+    lappend slow $late
+    lappend fast $early
+  }
+  set counts {}
+  foreach values [list $slow $fast] {
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set outside 0
+    foreach value $values {
+      if {abs($value - $mean) > $::skew_limit} {
+        incr outside
+      }
+    }
+    lappend counts $outside
+  }
+  utl::info FLW 966 [format "route_eco %s: registers over %.1f ps from the mean without derates, %d at SS and %d at FF" \
+    $label $::skew_limit {*}$counts]
+}
+
+proc write_clock_tree {path} {
+  set file [open $path w]
+  set nodes [dict create]
+  foreach pin $::sinks {
+    lassign [corner_arrivals $pin] late early
+    set leaf [driver_of $pin]
+    puts $file [format "sink\t%s\t%s\t%.3f\t%.3f" [[sta::sta_to_db_inst [$pin instance]] getName] [$leaf getName] $late $early]
+    set inst $leaf
+    while {$inst ne "NULL" && ![dict exists $nodes [$inst getName]]} {
+      set input [clock_input $inst]
+      set parent NULL
+      if {$input ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+        set parent [[[$input getNet] getFirstOutput] getInst]
+      }
+      set output [clock_output $inst]
+      set loads 0
+      set other 0
+      if {$output ne "NULL"} {
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set other 1
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set master [[$load getInst] getMaster]
+          if {[$master isBlock] || [string match fakeram* [$master getName]]} {
+            set other 1
+          }
+          if {![string match clkload* [[$load getInst] getName]]} {
+            incr loads
+          }
+        }
+      }
+      set delays {0.0 0.0}
+      if {$input ne "NULL" && $output ne "NULL"} {
+        lassign [corner_arrivals [sta_pin $input]] in_late in_early
+        lassign [corner_arrivals [sta_pin $output]] out_late out_early
+        set delays [list [expr {$out_late - $in_late}] [expr {$out_early - $in_early}]]
+      }
+      puts $file [format "node\t%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f" [$inst getName] \
+        [expr {$parent eq "NULL" ? "" : [$parent getName]}] [[$inst getMaster] getName] $loads $other {*}$delays]
+      dict set nodes [$inst getName] 1
+      set inst $parent
+    }
+  }
+
+  # near-critical paths, by the instances of their launch and capture clock
+  # pins (- for a port or macro)
+  foreach {kind delay limit} [list setup max $::env(TOP_ECO_CLOCK_SETUP_LIST_PS) hold min $::env(TOP_ECO_CLOCK_HOLD_LIST_PS)] {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max $limit] {
+      set launch -
+      set start [lindex [[$path_end path] pins] 0]
+      if {[string first / [get_full_name $start]] >= 0} {
+        set launch [[sta::sta_to_db_inst [$start instance]] getName]
+      }
+      set capture -
+      if {[string first / [get_full_name [$path_end pin]]] >= 0} {
+        set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+        if {![[$inst getMaster] isBlock]} {
+          set capture [$inst getName]
+        }
+      }
+      puts $file [format "%s\t%s\t%s\t%.3f" $kind $launch $capture [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+
+  # delay of the pad cell, the median over the balance's own pads
+  set slow {}
+  set fast {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_balance_* [$inst getName]] && [[$inst getMaster] getName] eq $::env(TOP_CLOCK_PAD_CELL)} {
+      lassign [corner_arrivals [get_pins [$inst getName]/A]] in_late in_early
+      lassign [corner_arrivals [get_pins [$inst getName]/Y]] out_late out_early
+      lappend slow [expr {$out_late - $in_late}]
+      lappend fast [expr {$out_early - $in_early}]
+    }
+  }
+  if {[llength $slow] == 0} {
+    error "route_eco: no $::env(TOP_CLOCK_PAD_CELL) pads to measure"
+  }
+  set middle [expr {[llength $slow] / 2}]
+  puts $file [format "pad\t%.3f\t%.3f" [lindex [lsort -real $slow] $middle] [lindex [lsort -real $fast] $middle]]
+  close $file
+}
+
+proc new_clock_net {prefix} {
+  incr ::clock_eco_index
+  set net [odb::dbNet_create [ord::get_db_block] ${prefix}_net_$::clock_eco_index]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_clock_buffer {master_name prefix x y input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$::clock_eco_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  return $buffer
+}
+
+proc pad_clock_input {inst} {
+  set head [clock_input $inst]
+  set net [$head getNet]
+  lassign [$inst getLocation] x y
+  $head disconnect
+  set output [new_clock_net clk_eco_pad]
+  new_clock_buffer $::env(TOP_CLOCK_PAD_CELL) clk_eco_pad $x $y $net $output
+  $head connect $output
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[clock_input $inst] getNet]
+  set output [[clock_output $inst] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# registers more than TOP_ECO_FAR_UM from their leaf, in groups of nearby
+# registers with the leaf's name
+proc far_registers {} {
+  set groups [dict create]
+  foreach pin $::sinks {
+    set leaf [driver_of $pin]
+    set register [sta::sta_to_db_inst [$pin instance]]
+    if {[distance $leaf $register] > $::env(TOP_ECO_FAR_UM)} {
+      dict lappend groups [$leaf getName] [sta::sta_to_db_pin $pin]
+    }
+  }
+  set result {}
+  dict for {leaf pins} $groups {
+    while {[llength $pins] > 0} {
+      set first [[lindex $pins 0] getInst]
+      set near {}
+      set rest {}
+      foreach iterm $pins {
+        if {[distance $first [$iterm getInst]] <= $::env(TOP_ECO_FAR_UM)} {
+          lappend near $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      lappend result [list $leaf $near]
+      set pins $rest
+    }
+  }
+  return $result
+}
+
+proc give_own_leaf {leaf_name iterms} {
+  set leaf [[ord::get_db_block] findInst $leaf_name]
+  if {$leaf eq "NULL"} {
+    return 0
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    incr x $register_x
+    incr y $register_y
+  }
+  set count [llength $iterms]
+  set output [new_clock_net clk_eco_leaf]
+  new_clock_buffer $::env(TOP_ECO_LEAF_CELL) clk_eco_leaf [expr {$x / $count}] [expr {$y / $count}] \
+    [[clock_input $leaf] getNet] $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return 1
+}
+
+proc nudge_instance {inst} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  dpl::set_padding_inst $inst 3 3
+  detailed_placement
+  dpl::set_padding_inst $inst 0 0
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
+proc edit_kind {line} {
+  return [lindex [split $line " "] 0]
+}
+
+proc edit_name {line} {
+  return [string range $line [expr {[string first " " $line] + 1}] end]
+}
+
+set clock_edits 0
+set sized_cells {}
+if {$::env(TOP_ECO_RESIZE)} {
+  size_setup_paths 6 $::env(TOP_ECO_SETUP_TARGET_PS) 15.0
+  size_slew_drivers 3
+  report_state sized
+}
+
+# The global router follows every later change from here, so that only the
+# changed nets are routed again. A plain global_route in this session gave
+# no new guides: the detailed route stopped on a moved clock load that no
+# guide reached (DRT-0222). Cells sized above are swapped once more so that
+# the router sees them.
+set incremental [expr {$::env(TOP_ECO_RESIZE) || $::env(TOP_ECO_CLOCK)}]
+if {$incremental && $::env(ECO_NEW_CELLS)} {
+  error "route_eco: the resizer's repairs below run without the incremental global router (RSZ-0074)"
+}
+if {$incremental} {
+  global_route -start_incremental
+  foreach entry $sized_cells {
+    lassign $entry inst old new
+    $inst swapMaster $old
+    $inst swapMaster $new
+  }
+}
+if {$::env(TOP_ECO_CLOCK)} {
+  corner_spread before
+  set ::clock_eco_index 0
+  set tree $::env(RESULTS_DIR)/5_4_eco_clock_tree.tsv
+  write_clock_tree $tree
+  set edits [exec python3 $::env(HERSE_ROOT)/flow/herse_top/clock_eco.py $tree $::skew_limit \
+    $::env(TOP_ECO_CLOCK_MARGIN_PS) $::env(TOP_ECO_CLOCK_EDITS) $::env(TOP_ECO_CLOCK_SETUP_FLOOR_PS) \
+    $::env(TOP_ECO_CLOCK_HOLD_FLOOR_PS) 2>@ stderr]
+  set far [far_registers]
+
+  # pads first, then removals, then the far registers' own leaves on the
+  # leaf's input net as it stands after both
+  foreach line [split $edits "\n"] {
+    utl::info FLW 968 "route_eco: clock edit $line"
+  }
+  foreach line [split $edits "\n"] {
+    if {[edit_kind $line] eq "pad"} {
+      pad_clock_input [$block findInst [edit_name $line]]
+      incr clock_edits
+    }
+  }
+  foreach line [split $edits "\n"] {
+    if {[edit_kind $line] eq "remove"} {
+      remove_clock_buffer [$block findInst [edit_name $line]]
+      incr clock_edits
+    }
+  }
+  foreach entry $far {
+    incr clock_edits [give_own_leaf {*}$entry]
+  }
+  utl::info FLW 967 "route_eco: [llength $far] far register groups given a leaf of their own, $clock_edits clock edits in all"
+}
+
 # Slew and hold with added cells
 # Repair runs without incremental global routing, because with it the
 # resizer traces the nets it buffers through global routes that a session
@@ -572,7 +1076,9 @@ if {$::env(ECO_NEW_CELLS)} {
 } else {
   utl::warn FLW 957 "route_eco: no slew or hold repair by added cells in this run"
 }
-report_state repaired
+if {$clock_edits == 0} {
+  report_state repaired
+}
 
 # The removal leaves the removed buffers' pins in the extracted networks,
 # which the timer trips over (an assertion in its edge table) until the
@@ -586,18 +1092,57 @@ proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
+# New and resized cells keep a site free on each side while they are placed.
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
       && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+    lappend placed $inst
   }
 }
+foreach inst $placed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $placed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Neighbours of the placed cells
+# On the first trial of these edits the detailed route stopped in its third
+# pass on an untouched register's data pin beside a new cell (DRT-1231),
+# and a second detailed route of the whole top followed. The nets on the
+# cells within 2 um of each placed cell in its row are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set neighbour_nets [dict create]
+foreach inst $placed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high other
+    if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set neighbour_nets [$net getName] $net
+        }
+      }
+    }
+  }
 }
 
 set resized [dict create]
@@ -617,7 +1162,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $resized $name]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $resized $name]
+      || [dict exists $neighbour_nets $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -627,16 +1173,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 953 "route_eco: $touched nets to route again"
 if {$touched > 0} {
-  global_route
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    global_route
+  }
 
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   # An ECO route can stop on a pin without access point (DRT-1231) on a net
-  # that the repair did not touch. That net's wires go too, and the detailed
-  # route runs again on the guides that the global route above gave every
-  # net; a second global route would plan the whole block again.
+  # that the repair did not touch. Routing that net again gave the same stop
+  # on the same pin, 33 minutes into each trial, so the pin's cell is placed
+  # again at least three sites from its neighbours, and its nets get new
+  # guides and routes.
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
@@ -657,12 +1208,8 @@ if {$touched > 0} {
         }
       }
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    utl::warn FLW 956 "route_eco: no access point on $pin_name, net [$net getName] routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    utl::warn FLW 956 "route_eco: no access point on $pin_name, [$inst getName] placed again and its nets routed again"
+    nudge_instance $inst
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
@@ -670,6 +1217,7 @@ if {$touched > 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
   read_extraction $::env(RESULTS_DIR)/5_4_eco_routed.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
   report_state rerouted
+  corner_spread rerouted
 }
 
 # Flavour-only touch-up on the extracted wires
@@ -678,6 +1226,7 @@ repair_hold_by_flavour 4 $::env(HOLD_SLACK_MARGIN)
 repair_slew_by_flavour
 repair_setup_by_flavour 4 15.0
 report_state final
+corner_spread final
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup < 0} {
   utl::warn FLW 954 [format "route_eco: setup still misses by %.1f ps" [expr {-$setup}]]
