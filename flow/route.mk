@@ -97,15 +97,19 @@ TOP_ECO_SLEW_HOLD_FLOOR ?= 30
 # TOP_ECO_CLOCK_EDITS buffers removed or added for a window narrower by the
 # margin, and registers more than TOP_ECO_FAR_UM from their leaf get a leaf
 # buffer of their own. On top-route-6 every clock pin over 60 ps of slew at
-# TT sat 50 to 120 um from its leaf, beside a cluster at the leaf.
-TOP_ECO_RESIZE ?= 1
+# TT sat 45 to 120 um from its leaf, beside a cluster at the leaf.
+# Both parts are off until a run with them passes: top-route-7, their first
+# run, kept 1,144 detailed-route violations and missed hold by 29.0 ps at FF
+# on paths that were not listed (hold under 25 ps). The list now takes hold
+# paths under 60 ps, since three removed buffers move a branch 35 ps at FF.
+TOP_ECO_RESIZE ?= 0
 TOP_ECO_SETUP_TARGET_PS ?= 10
 TOP_ECO_SIZE_SLEW_PS ?= 60
-TOP_ECO_CLOCK ?= 1
+TOP_ECO_CLOCK ?= 0
 TOP_ECO_CLOCK_MARGIN_PS ?= 5
 TOP_ECO_CLOCK_EDITS ?= 40
 TOP_ECO_CLOCK_SETUP_LIST_PS ?= 40
-TOP_ECO_CLOCK_HOLD_LIST_PS ?= 25
+TOP_ECO_CLOCK_HOLD_LIST_PS ?= 60
 TOP_ECO_CLOCK_SETUP_FLOOR_PS ?= 5
 TOP_ECO_CLOCK_HOLD_FLOOR_PS ?= 5
 TOP_ECO_FAR_UM ?= 30

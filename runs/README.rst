@@ -691,6 +691,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route6.rst`_
+   * - top-route-7
+     - herse_top
+     - post-route stage with sizes and clock edits on top-route-6's routing (flow's extraction; not handed off)
+     - +0.5
+     - 
+     - -29.0 (worst corner)
+     - 
+     - 1,144 router violations
+     - 
+     - 
+     - `top_route7.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -728,3 +739,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route4.rst: top_route4.rst
 .. _top_route5.rst: top_route5.rst
 .. _top_route6.rst: top_route6.rst
+.. _top_route7.rst: top_route7.rst

@@ -833,11 +833,12 @@ proc write_clock_tree {path} {
   }
 
   # near-critical paths, by the instances of their launch and capture clock
-  # pins (- for a port or macro)
+  # pins (- for a port or macro); a path lists its pins from the endpoint
+  # back
   foreach {kind delay limit} [list setup max $::env(TOP_ECO_CLOCK_SETUP_LIST_PS) hold min $::env(TOP_ECO_CLOCK_HOLD_LIST_PS)] {
     foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max $limit] {
       set launch -
-      set start [lindex [[$path_end path] pins] 0]
+      set start [lindex [[$path_end path] pins] end]
       if {[string first / [get_full_name $start]] >= 0} {
         set launch [[sta::sta_to_db_inst [$start instance]] getName]
       }
@@ -1012,12 +1013,17 @@ if {$::env(TOP_ECO_RESIZE)} {
 # changed nets are routed again. A plain global_route in this session gave
 # no new guides: the detailed route stopped on a moved clock load that no
 # guide reached (DRT-0222). Cells sized above are swapped once more so that
-# the router sees them.
+# the router sees them. The router's layers and capacity are those of the
+# global-route stage. Without them, top-route-7's detailed route kept 1,144
+# violations, 1,075 of them on M1 and M2 and 652 of those spacing to the
+# supply rails (403 of them on clock nets).
 set incremental [expr {$::env(TOP_ECO_RESIZE) || $::env(TOP_ECO_CLOCK)}]
 if {$incremental && $::env(ECO_NEW_CELLS)} {
   error "route_eco: the resizer's repairs below run without the incremental global router (RSZ-0074)"
 }
 if {$incremental} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(HERSE_ROOT)/flow/herse_top/grt_pre.tcl
   global_route -start_incremental
   foreach entry $sized_cells {
     lassign $entry inst old new
@@ -1116,35 +1122,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Neighbours of the placed cells
-# On the first trial of these edits the detailed route stopped in its third
-# pass on an untouched register's data pin beside a new cell (DRT-1231),
-# and a second detailed route of the whole top followed. The nets on the
-# cells within 2 um of each placed cell in its row are routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set neighbour_nets [dict create]
-foreach inst $placed {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry low high other
-    if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set neighbour_nets [$net getName] $net
-        }
-      }
-    }
-  }
-}
-
 set resized [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -1162,8 +1139,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $resized $name]
-      || [dict exists $neighbour_nets $name]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $resized $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -8,6 +8,8 @@ The picture shows the routed top before fill (run top-route-6 in `runs/README.rs
 
 **Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top has been taken to GDS and hand-off views again from the clock tree on (top-route-6: placement of top-route-5, flow of 5d45e97), and judged by a whole `signoff run` with its figures recorded in `runs/signoff.csv` (top-signoff-6, then top-signoff-7 with the same figures). It ends in SIGNOFF FAIL with 25 checks passing, among them the gate-level runs, coverage (97.7% of lines, 96.2% of branches), mutants, DRC on the windows the deck drew, LVS, power (279.7 mW) and IR (1.61%). Hold is met at every corner. Setup misses by 14.7 ps on 4 endpoints, 1 pin exceeds the slew limit by 10.6 ps, and the clock tree misses its port-skew limit on 230 of 9,463 port registers at SS and its clock-slew limit on 32 pins. The RTL comparison failed in that whole run and again in a second one with twice the time-out (top-signoff-7), each time after 33 minutes on its first read, yet passes every item in 219 s when run alone on the same files; it stands in a pending row marked `tool:`. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
 
+A post-route stage that adds and resizes cells was run once on top-route-6's routing (top-route-7, flow of bc7f8c4). On the flow's extraction it met setup (+0.5 ps), cleared the slew miss and took the registers outside the port-skew window from 263 and 314 to 11 and 4 at SS and FF, but its detailed route kept 1,144 violations and hold missed by 29.0 ps at FF. It is switched off (`TOP_ECO_RESIZE=0`, `TOP_ECO_CLOCK=0` in `flow/route.mk`), two faults that its results showed are mended but not yet run in the flow, and top-route-6 stays the database of record (`runs/top_route7.rst`).
+
 ## Targets and results
 
 Each figure comes from the run named in the last column. The run records are in `runs/`, and the commit is the one that made the figure.
@@ -74,13 +76,13 @@ Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
-The figures of the top come from top-route-6 and top-signoff-6, built by `make cts-top`, `make route-top` and `make views-top` (RTL as last changed in ca736e0, synthesis hook of 25428a2, placement of top-route-5, flow of 5d45e97 from the clock tree on). The whole runs top-signoff-6 and top-signoff-7 judged the same files. Later commits change documents, run records, the pending list and the time-out factor of the top's `signoff` configuration only.
+The figures of the top come from top-route-6 and top-signoff-6, built by `make cts-top`, `make route-top` and `make views-top` (RTL as last changed in ca736e0, synthesis hook of 25428a2, placement of top-route-5, flow of 5d45e97 from the clock tree on). The whole runs top-signoff-6 and top-signoff-7 judged the same files. Later commits change documents, run records, the pending list and the time-out factor of the top's `signoff` configuration, and add the post-route sizes and clock edits (bc7f8c4 and after), which are off by default, so that `make views-top` builds top-route-6's post-route database again.
 
-- The clock tree still misses its limits, though by far less. The tree stage now puts each leaf buffer at its registers, gives each slice pin a buffer of its own, and balances the gated branches against the free registers (`flow/herse_top/clock_balance.tcl`). On the flow's extraction the registers more than 45.5 ps from the mean fell from 3,645 to 804 before the post-route tuning and from 2,286 to 474 after it. Signoff counts 230 of 9,463 port registers over 45.45 ps at SS (worst 103.1 ps; 2,163 on top-route-5b), and 32 clock pins over 60 ps of slew at TT (189.8 ps; 81 before). Our script reads 514.1 to 684.5 ps of insertion at SS through the hierarchy against 600 ps, and 170.4 ps of skew against 100 ps. The balance reads the placement estimate only, and the spread it reaches there (44 registers over the window) does not hold on the global-route estimate (419, 404 of them late) or on the routed wires; a few leaves keep high clock-pin slew, for a reason not traced yet (`runs/top_route6.rst`). The slice's own skew (72.4 ps) is over its 40 ps share.
-- Setup misses by 14.7 ps at SS on 4 endpoints, from the activation refill's issue flag into the enable of a command clock gate in the state access. The flavour-only post-route stage took setup from -139.2 ps to -14.7 ps and has nothing left to swap on these paths.
-- One pin exceeds the 320 ps slew limit at SS (330.6 ps, on frame write data bit 144), whose driver is already SLVT. Like the setup misses, it needs cells added or resized after routing, which the post-route stage does not do.
+- The clock tree still misses its limits, though by far less. The tree stage now puts each leaf buffer at its registers, gives each slice pin a buffer of its own, and balances the gated branches against the free registers (`flow/herse_top/clock_balance.tcl`). On the flow's extraction the registers more than 45.5 ps from the mean fell from 3,645 to 804 before the post-route tuning and from 2,286 to 474 after it. Signoff counts 230 of 9,463 port registers over 45.45 ps at SS (worst 103.1 ps; 2,163 on top-route-5b), and 32 clock pins over 60 ps of slew at TT (189.8 ps; 81 before). Our script reads 514.1 to 684.5 ps of insertion at SS through the hierarchy against 600 ps, and 170.4 ps of skew against 100 ps. The balance reads the placement estimate only, and the spread it reaches there (44 registers over the window) does not hold on the global-route estimate (419, 404 of them late) or on the routed wires (`runs/top_route6.rst`). Read by branch, most registers outside the window are whole branches just past its edge, such as 454 registers below one chain of five delay buffers, and every clock pin over 60 ps of slew stands 45 to 120 um from its leaf buffer. The post-route clock edits of top-route-7 aim at both (`runs/top_route7.rst`). The slice's own skew (72.4 ps) is over its 40 ps share.
+- Setup misses by 14.7 ps at SS on 4 endpoints, from the activation refill's issue flag into the enable of a command clock gate in the state access. The flavour-only post-route stage took setup from -139.2 ps to -14.7 ps and has nothing left to swap on these paths. The worst path's last stage is an `INVx2` at 188 ps of output slew, and sizing it alone gives +4.6 ps; top-route-7 met setup on the flow's extraction with such sizes and its clock edits.
+- One pin exceeds the 320 ps slew limit at SS (330.6 ps, on frame write data bit 144), whose driver is already SLVT. Like the setup misses, it needs cells added or resized after routing, which the post-route stage does only with `TOP_ECO_RESIZE=1` (top-route-7 cleared it).
 - Hold is met at every corner in signoff (+3.7 ps at FF). Our flat timing reads -4.7 ps at FF on input ports of the feature stream: it counts the port budgets from a mean clock arrival that takes in the slices' registers, which lies earlier than the top's own (`runs/flat_timing.rst`).
-- The RTL comparison failed in the whole runs top-signoff-5, top-signoff-6 and top-signoff-7 (38 registers, 192 slice inputs): each time, after 33 to 34 minutes on its first read of the RTL, it went on to a second, register-merging read. Run alone on the same files it passes every item in 219 s with the first read. The outcome did not change with the time-out factor `patience` (4, then 8) or with the load beside the run (12 threads, about 2, none), so the row is marked `tool:`; `equiv` passes in every whole run. 58 of 37,056 compare points rest on random runs rather than proof.
+- The RTL comparison failed in the whole runs top-signoff-5, top-signoff-6 and top-signoff-7 (38 registers, 192 slice inputs): each time, after 33 to 34 minutes on its first read of the RTL, it went on to a second, register-merging read. Run alone on the same files it passes every item in 219 s with the first read. The outcome did not change with the time-out factor `patience` (4, then 8) or with the load beside the run (12 threads, about 2, none), and `--only rtl -j 1` alone passed in 256 s, so the thread count is not the cause either. The row is marked `tool:`; `equiv` passes in every whole run. 58 of 37,056 compare points rest on random runs rather than proof.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
 - The RTL is not frozen, and no die outline is frozen. The top is 635.8 x 342.36 um and the slice 147.258 x 103.68 um (slice-signoff-3, 56.0% utilization routed).
 - The top bench runs take about 81 s in all (top-signoff-6), over the 40 s that keeps gate-level and mutant runs short. The workload alone is one full-batch timestep of about 1.05 million cycles.
