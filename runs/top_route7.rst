@@ -113,7 +113,7 @@ minutes.
      - +0.5 ps
    * - hold
      - +2.7 ps
-     - -29.0 ps (scan inputs of the state access and the mover)
+     - -29.0 ps (mostly scan inputs in the state access and the mover)
    * - slew misses
      - 1
      - 0
@@ -145,3 +145,30 @@ Two faults of the stage were found in its results:
 
 The spacing rule for neighbours (nets on cells within 2 um of a new cell
 routed again) did not prevent the stop on the register pin and is taken out.
+
+Fourth trial, with both faults mended
+-------------------------------------
+
+The stage of 5109548 ran once more on a copy of top-route-6's database, with
+both edits switched on (12 threads, 93 minutes). The edit choice now met its
+path limits: 17 edits, estimated to leave 159 of 576 registers outside the
+window at SS and FF (24 without the limits). The detailed route stopped again
+on the same register pin, and after the re-placement its second detailed
+route went from 22,812 violations to 1,077 in four passes and stayed there
+through pass 64 (49.9 minutes). On the flow's extraction at the end: setup
++1.4 ps, hold -19.7 ps at the worst corner (scan inputs in the tile mover and
+the state access, and data inputs of the feature decoder's queue), no slew
+miss, and 4 registers outside the window at SS and 4 at FF.
+
+Of the 1,077 violations, 1,029 lie on M1 and M2 and 668 are spacing to the
+supply rails (417 of them on clock nets). The router's layer settings were
+therefore not their cause. Two things remain open for the next run:
+
+- The re-placement after the stop has the global router plan its nets
+  again with ``-start_incremental``, after which about 22,800 violations
+  came out of the first pass in both runs, against 2,658 and 4,482 in the
+  first attempts. The plateau was reached only after that, so a re-placement
+  that keeps the guides (the cell moved 0.1 um) is the next step.
+- Hold paths that the edits moved still miss by up to 19.7 ps, so the
+  listed paths do not yet cover what the far registers' new leaves and the
+  reroute change.

@@ -8,7 +8,7 @@ The picture shows the routed top before fill (run top-route-6 in `runs/README.rs
 
 **Status: not signed off.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top has been taken to GDS and hand-off views again from the clock tree on (top-route-6: placement of top-route-5, flow of 5d45e97), and judged by a whole `signoff run` with its figures recorded in `runs/signoff.csv` (top-signoff-6, then top-signoff-7 with the same figures). It ends in SIGNOFF FAIL with 25 checks passing, among them the gate-level runs, coverage (97.7% of lines, 96.2% of branches), mutants, DRC on the windows the deck drew, LVS, power (279.7 mW) and IR (1.61%). Hold is met at every corner. Setup misses by 14.7 ps on 4 endpoints, 1 pin exceeds the slew limit by 10.6 ps, and the clock tree misses its port-skew limit on 230 of 9,463 port registers at SS and its clock-slew limit on 32 pins. The RTL comparison failed in that whole run and again in a second one with twice the time-out (top-signoff-7), each time after 33 minutes on its first read, yet passes every item in 219 s when run alone on the same files; it stands in a pending row marked `tool:`. Every miss stands in `signoff/pending` with its figure, and the RTL is not frozen.
 
-A post-route stage that adds and resizes cells was run once on top-route-6's routing (top-route-7, flow of bc7f8c4). On the flow's extraction it met setup (+0.5 ps), cleared the slew miss and took the registers outside the port-skew window from 263 and 314 to 11 and 4 at SS and FF, but its detailed route kept 1,144 violations and hold missed by 29.0 ps at FF. It is switched off (`TOP_ECO_RESIZE=0`, `TOP_ECO_CLOCK=0` in `flow/route.mk`), two faults that its results showed are mended but not yet run in the flow, and top-route-6 stays the database of record (`runs/top_route7.rst`).
+A post-route stage that adds and resizes cells was run once on top-route-6's routing (top-route-7, flow of bc7f8c4). On the flow's extraction it met setup (+0.5 ps), cleared the slew miss and took the registers outside the port-skew window from 263 and 314 to 11 and 4 at SS and FF, but its detailed route kept 1,144 violations and hold missed by 29.0 ps at FF. It is switched off (`TOP_ECO_RESIZE=0`, `TOP_ECO_CLOCK=0` in `flow/route.mk`), and top-route-6 stays the database of record. Two faults that its results showed are mended (5109548); a trial with them on a copy of the database met setup (+1.4 ps) and left 4 registers outside the window at each corner, but its detailed route again kept 1,077 violations, mostly spacing to the supply rails on M1 and M2, and hold missed by 19.7 ps (`runs/top_route7.rst`).
 
 ## Targets and results
 
