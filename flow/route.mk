@@ -98,14 +98,17 @@ TOP_ECO_SLEW_HOLD_FLOOR ?= 30
 # margin, and registers more than TOP_ECO_FAR_UM from their leaf get a leaf
 # buffer of their own. On top-route-6 every clock pin over 60 ps of slew at
 # TT sat 45 to 120 um from its leaf, beside a cluster at the leaf.
-# Both parts are off until a run with them passes: top-route-7, their first
-# run, kept 1,144 detailed-route violations and missed hold by 29.0 ps at FF
-# on paths that were not listed (hold under 25 ps). The list now takes hold
-# paths under 60 ps, since three removed buffers move a branch 35 ps at FF.
-TOP_ECO_RESIZE ?= 0
+# top-route-7, their first run, kept 1,144 detailed-route violations and
+# missed hold by 29.0 ps at FF on paths that were not listed (hold under
+# 25 ps), so the list takes hold paths under 60 ps, since three removed
+# buffers move a branch 35 ps at FF. The violations were the clock tree's
+# non-default spacing applied to existing vias, which the stage now takes
+# off ahead of its route. Hold misses left after the touch-up get HB delay
+# cells at register inputs (TOP_ECO_HOLD_*) in a second routed round.
+TOP_ECO_RESIZE ?= 1
 TOP_ECO_SETUP_TARGET_PS ?= 10
 TOP_ECO_SIZE_SLEW_PS ?= 60
-TOP_ECO_CLOCK ?= 0
+TOP_ECO_CLOCK ?= 1
 TOP_ECO_CLOCK_MARGIN_PS ?= 5
 TOP_ECO_CLOCK_EDITS ?= 40
 TOP_ECO_CLOCK_SETUP_LIST_PS ?= 40
@@ -114,11 +117,16 @@ TOP_ECO_CLOCK_SETUP_FLOOR_PS ?= 5
 TOP_ECO_CLOCK_HOLD_FLOOR_PS ?= 5
 TOP_ECO_FAR_UM ?= 30
 TOP_ECO_LEAF_CELL ?= BUFx6f_ASAP7_75t_SL
+TOP_ECO_HOLD_BUFFERS ?= 1
+TOP_ECO_HOLD_TARGET_PS ?= 5
+TOP_ECO_HOLD_SETUP_FLOOR_PS ?= 10
 TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
   TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_CLOCK_MARGIN_PS=$(TOP_ECO_CLOCK_MARGIN_PS) \
   TOP_ECO_CLOCK_EDITS=$(TOP_ECO_CLOCK_EDITS) TOP_ECO_CLOCK_SETUP_LIST_PS=$(TOP_ECO_CLOCK_SETUP_LIST_PS) \
   TOP_ECO_CLOCK_HOLD_LIST_PS=$(TOP_ECO_CLOCK_HOLD_LIST_PS) TOP_ECO_CLOCK_SETUP_FLOOR_PS=$(TOP_ECO_CLOCK_SETUP_FLOOR_PS) \
-  TOP_ECO_CLOCK_HOLD_FLOOR_PS=$(TOP_ECO_CLOCK_HOLD_FLOOR_PS) TOP_ECO_FAR_UM=$(TOP_ECO_FAR_UM) TOP_ECO_LEAF_CELL=$(TOP_ECO_LEAF_CELL)
+  TOP_ECO_CLOCK_HOLD_FLOOR_PS=$(TOP_ECO_CLOCK_HOLD_FLOOR_PS) TOP_ECO_FAR_UM=$(TOP_ECO_FAR_UM) TOP_ECO_LEAF_CELL=$(TOP_ECO_LEAF_CELL) \
+  TOP_ECO_HOLD_BUFFERS=$(TOP_ECO_HOLD_BUFFERS) TOP_ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) \
+  TOP_ECO_HOLD_SETUP_FLOOR_PS=$(TOP_ECO_HOLD_SETUP_FLOOR_PS)
 
 TOP_VIEWS = $(TOP)/views
 TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platform.mk

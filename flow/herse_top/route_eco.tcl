@@ -536,16 +536,22 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_pins $net]
+
+# pins of every net and master of every cell, to find what a round changes
+proc snapshot {} {
+  set ::before [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set ::before [$net getName] [net_pins $net]
+    }
+  }
+  set ::masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
   }
 }
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+
+snapshot
 
 # Clock skew
 tune_clock_flavours 6
@@ -1098,64 +1104,99 @@ proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
-# New and resized cells keep a site free on each side while they are placed.
-set locked {}
-set placed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
-    lappend placed $inst
+
+# The clock nets keep the tree's non-default rule (double spacing) from the
+# clock tree stage. A detailed route on the routed top applies that spacing
+# to the vias that the first route dropped on the clock pins beside the
+# supply rails, and reports each as a violation that no pass can mend: trial
+# s12d kept 1,077 violations from its second pass to its 64th, 1,034 of them
+# metal spacing on M1 and M2 at clock pins, 176 of the 402 nets unchanged by
+# the stage. The same routed database, with the rules taken off and routed
+# again, had 0 violations after one pass. The rule is a routing preference
+# of the tree builder, not a rule of the design rules, so it comes off every
+# net ahead of the route of this stage.
+proc drop_clock_rules {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  if {$count > 0} {
+    utl::info FLW 969 "route_eco: non-default rule taken off $count nets ahead of the detailed route"
   }
 }
-foreach inst $placed {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $placed {
-  dpl::set_padding_inst $inst 0 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-set resized [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set resized [[$iterm getNet] getName] 1
+# New and resized cells of a round are placed with a site free on each side,
+# the nets whose pins changed or moved lose their wires, and the incremental
+# global router gives them guides. Returns the count of nets to route.
+proc place_and_guide {incremental} {
+  set block [ord::get_db_block]
+  set locked {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
+        && [footprint [dict get $::masters $name]] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+      lappend placed $inst
+    }
+  }
+  foreach inst $placed {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $placed {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set resized [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [footprint [dict get $::masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set resized [[$iterm getNet] getName] 1
+        }
       }
     }
   }
-}
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || [dict exists $resized $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    incr touched
+    set name [$net getName]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net] || [dict exists $resized $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
   }
+  utl::info FLW 953 "route_eco: $touched nets to route again"
+  if {$touched > 0} {
+    if {$incremental} {
+      global_route -end_incremental
+    } else {
+      global_route
+    }
+  }
+  return $touched
 }
-utl::info FLW 953 "route_eco: $touched nets to route again"
-if {$touched > 0} {
-  if {$incremental} {
-    global_route -end_incremental
-  } else {
-    global_route
-  }
 
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# Detailed route of the guided nets, then an extraction of the result
+proc route_and_extract {tag} {
+  set block [ord::get_db_block]
+  drop_clock_rules
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${tag}_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
@@ -1163,7 +1204,9 @@ if {$touched > 0} {
   # that the repair did not touch. Routing that net again gave the same stop
   # on the same pin, 33 minutes into each trial, so the pin's cell is placed
   # again at least three sites from its neighbours, and its nets get new
-  # guides and routes.
+  # guides and routes. Every stop of this kind in trials s12a to s12d came
+  # in the third pass, after passes that kept the violations of the clock
+  # rules above.
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
@@ -1187,22 +1230,151 @@ if {$touched > 0} {
     utl::warn FLW 956 "route_eco: no access point on $pin_name, [$inst getName] placed again and its nets routed again"
     nudge_instance $inst
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-  # Second extraction, on the rerouted database
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-  read_extraction $::env(RESULTS_DIR)/5_4_eco_routed.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
-  report_state rerouted
-  corner_spread rerouted
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${tag}_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_${tag}.odb
+  read_extraction $::env(RESULTS_DIR)/5_4_eco_${tag}.odb $::env(RESULTS_DIR)/5_4_eco_${tag}.spef
 }
 
 # Flavour-only touch-up on the extracted wires
-tune_clock_flavours 4
-repair_hold_by_flavour 4 $::env(HOLD_SLACK_MARGIN)
-repair_slew_by_flavour
-repair_setup_by_flavour 4 15.0
-report_state final
-corner_spread final
+proc touch_up {label} {
+  tune_clock_flavours 4
+  repair_hold_by_flavour 4 $::env(HOLD_SLACK_MARGIN)
+  repair_slew_by_flavour
+  repair_setup_by_flavour 4 15.0
+  report_state $label
+  corner_spread $label
+}
+
+# Hold misses left on the extracted wires after the touch-up
+# Trial s12d missed hold by up to 19.7 ps after its clock edits, at scan
+# inputs fed straight from the previous register of the chain, where no
+# flavour swap applies, and at data inputs of the feature decoder's queue.
+# Each such endpoint on a register's data or scan input gets an HB delay cell
+# of the R flavour in front of it, the smallest that brings its hold slack
+# to the target, and only while the pin keeps TOP_ECO_HOLD_SETUP_FLOOR_PS of
+# setup. The new nets have no parasitics until the next extraction, so the
+# choice counts cell delay and pin loads only.
+proc hold_endpoints {target} {
+  set result {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+        || [lsearch -exact {D SI} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    lappend result [list $iterm $name]
+  }
+  return $result
+}
+
+proc pin_slack {name kind} {
+  set slack [get_property [get_pins $name] slack_$kind]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc add_hold_buffers {target setup_floor} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach size {1 2 3 4} {
+    lappend cells [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
+  }
+  set added 0
+  set index 0
+  foreach entry [hold_endpoints $target] {
+    lassign $entry iterm name
+    if {[pin_slack $name min] >= $target} {
+      continue
+    }
+    # a pin with less setup than the smallest cell's delay over the floor
+    # gets none, so that no cell has to come out again
+    if {[pin_slack $name max] < $setup_floor + 10.0} {
+      utl::warn FLW 971 [format "route_eco: no hold buffer at %s, its setup slack is %.1f ps" $name [pin_slack $name max]]
+      continue
+    }
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    incr index
+    set output [odb::dbNet_create $block hold_eco_net_$index]
+    set buffer [odb::dbInst_create $block [lindex $cells 0] hold_eco_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $iterm connect $output
+    set kept [lindex $cells 0]
+    foreach cell $cells {
+      $buffer swapMaster $cell
+      set hold [pin_slack $name min]
+      set setup [pin_slack $name max]
+      if {$setup < $setup_floor} {
+        break
+      }
+      set kept $cell
+      if {$hold >= $target} {
+        break
+      }
+    }
+    $buffer swapMaster $kept
+    if {[pin_slack $name max] < $setup_floor} {
+      # even the smallest delay cell costs too much setup: take it out
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $iterm connect $net
+      utl::warn FLW 971 [format "route_eco: no hold buffer at %s, it would leave under %.1f ps of setup" $name $setup_floor]
+      continue
+    }
+    utl::info FLW 970 [format "route_eco: %s in front of %s, hold %.1f ps, setup %.1f ps" \
+      [$kept getName] $name [pin_slack $name min] [pin_slack $name max]]
+    incr added
+  }
+  return $added
+}
+
+set touched [place_and_guide $incremental]
+if {$touched > 0} {
+  route_and_extract routed
+  report_state rerouted
+  corner_spread rerouted
+}
+touch_up final
+
+# a round of hold buffers, routed and extracted in turn
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$::env(TOP_ECO_HOLD_BUFFERS) && $hold < $::env(TOP_ECO_HOLD_TARGET_PS)} {
+  if {!$incremental} {
+    source $::env(FASTROUTE_TCL)
+    source $::env(HERSE_ROOT)/flow/herse_top/grt_pre.tcl
+  }
+  snapshot
+  global_route -start_incremental
+  set added [add_hold_buffers $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_HOLD_SETUP_FLOOR_PS)]
+  utl::info FLW 972 "route_eco: $added hold buffers"
+  if {[place_and_guide 1] > 0} {
+    route_and_extract hold
+    report_state "hold buffers"
+    corner_spread "hold buffers"
+    touch_up final
+  } else {
+    global_route -end_incremental
+  }
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup < 0} {
   utl::warn FLW 954 [format "route_eco: setup still misses by %.1f ps" [expr {-$setup}]]
