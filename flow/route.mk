@@ -120,6 +120,12 @@ TOP_ECO_LEAF_CELL ?= BUFx6f_ASAP7_75t_SL
 TOP_ECO_HOLD_BUFFERS ?= 1
 TOP_ECO_HOLD_TARGET_PS ?= 5
 TOP_ECO_HOLD_SETUP_FLOOR_PS ?= 10
+# Rounds of the mend after the post-route stage (route_mend.tcl): each takes
+# the wires off the nets that the router's report names and routes them again
+# from their guides; the first also puts hold buffers at register inputs
+# under the hold target on the post-route stage's last extraction. The post-route stage's output is kept as 5_4_eco_out.odb,
+# so that the mend always starts from it.
+TOP_MEND_ROUNDS ?= 2
 TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
   TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_CLOCK_MARGIN_PS=$(TOP_ECO_CLOCK_MARGIN_PS) \
   TOP_ECO_CLOCK_EDITS=$(TOP_ECO_CLOCK_EDITS) TOP_ECO_CLOCK_SETUP_LIST_PS=$(TOP_ECO_CLOCK_SETUP_LIST_PS) \
@@ -156,9 +162,18 @@ route-top: cts-top
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_route_eco HOLD_SLACK_MARGIN=10 ECO_NEW_CELLS=0 TOP_ECO_SLEW_HOLD_FLOOR=$(TOP_ECO_SLEW_HOLD_FLOOR) \
 	    $(TOP_ECO_VARS))
+	$(stage) --name top-route-eco-copy --stamp $(TOP)/route_eco_copy.stamp --after $(TOP)/route_eco.stamp \
+	  --outputs $(TOP_RESULTS)/5_4_eco_out.odb --log $(TOP)/route_eco_copy.log \
+	  -- cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_out.odb
+	$(stage) --name top-route-mend --stamp $(TOP)/route_mend.stamp --after $(TOP)/route_eco_copy.stamp \
+	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/grt_pre.tcl \
+	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_mend.log \
+	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_mend.tcl \
+	    RUN_LOG_NAME_STEM=5_5_route_mend MEND_ODB=5_4_eco_out.odb TOP_MEND_ROUNDS=$(TOP_MEND_ROUNDS) \
+	    TOP_ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) TOP_ECO_HOLD_SETUP_FLOOR_PS=$(TOP_ECO_HOLD_SETUP_FLOOR_PS))
 
 final-top: route-top
-	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_eco.stamp \
+	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_mend.stamp \
 	  --inputs $(TOP_ROUTE) flow/herse_top/final_pre.tcl flow/common/via_rc.tcl $(SLICE_VIEWS)/herse_slice.gds \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	    $(TOP_RESULTS)/6_final.gds --log $(TOP)/final.log \

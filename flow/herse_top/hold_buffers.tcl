@@ -1,0 +1,101 @@
+# HB delay cells in front of register inputs that miss hold
+# Used by route_mend.tcl. The same procedures stand in route_eco.tcl, whose
+# hold round names its cells hold_eco_*; they move here when that stage
+# changes next. Each endpoint on a register's data or scan input under the
+# target gets an HB cell of the R flavour in front of it, the smallest that
+# brings its hold slack to the target, while the pin keeps the setup floor.
+# New nets have no parasitics until the next extraction, so the choice counts
+# cell delay and pin loads only.
+
+proc hold_endpoints {target} {
+  set result {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+        || [lsearch -exact {D SI} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    lappend result [list $iterm $name]
+  }
+  return $result
+}
+
+proc pin_slack {name kind} {
+  set slack [get_property [get_pins $name] slack_$kind]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc add_hold_buffers {target setup_floor prefix} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach size {1 2 3 4} {
+    lappend cells [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
+  }
+  set added 0
+  set index 0
+  foreach entry [hold_endpoints $target] {
+    lassign $entry iterm name
+    if {[pin_slack $name min] >= $target} {
+      continue
+    }
+    # a pin with less setup than the smallest cell's delay over the floor
+    # gets none, so that no cell has to come out again
+    if {[pin_slack $name max] < $setup_floor + 10.0} {
+      utl::warn FLW 976 [format "route_mend: no hold buffer at %s, its setup slack is %.1f ps" $name [pin_slack $name max]]
+      continue
+    }
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    incr index
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    set buffer [odb::dbInst_create $block [lindex $cells 0] ${prefix}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $iterm connect $output
+    set kept [lindex $cells 0]
+    foreach cell $cells {
+      $buffer swapMaster $cell
+      set hold [pin_slack $name min]
+      set setup [pin_slack $name max]
+      if {$setup < $setup_floor} {
+        break
+      }
+      set kept $cell
+      if {$hold >= $target} {
+        break
+      }
+    }
+    $buffer swapMaster $kept
+    if {[pin_slack $name max] < $setup_floor} {
+      # even the smallest delay cell costs too much setup: take it out
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $iterm connect $net
+      utl::warn FLW 976 [format "route_mend: no hold buffer at %s, it would leave under %.1f ps of setup" $name $setup_floor]
+      continue
+    }
+    utl::info FLW 977 [format "route_mend: %s in front of %s, hold %.1f ps, setup %.1f ps" \
+      [$kept getName] $name [pin_slack $name min] [pin_slack $name max]]
+    incr added
+  }
+  return $added
+}

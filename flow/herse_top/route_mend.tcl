@@ -1,0 +1,188 @@
+# Mend of the detailed-route violations that the post-route stage leaves
+# The post-route stage of top-route-8 ended its first detailed route with 48
+# violations that stayed from pass 5 to pass 64: shorts and end-of-line
+# spacing on M2 and M3 beside the pins of the leaf buffers it added, and cut
+# spacing on V3 and V5 within clock nets that its second route planned
+# afresh. Each round here takes the wires off every net named in the
+# router's report, keeps the nets' guides, and routes them again, so that
+# the router starts those nets from nothing instead of from the shapes it
+# could not mend, and the cells that the stage added on those nets are placed
+# again with more room. The stage reads MEND_ODB and writes 5_route.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(MEND_ODB) 5_route.sdc
+set block [ord::get_db_block]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(HERSE_ROOT)/flow/herse_top/grt_pre.tcl
+
+# nets named by a router report, supplies left out
+proc report_nets {path} {
+  set nets [dict create]
+  set count 0
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    # words as written, since a list reading would drop the escapes
+    foreach word [regexp -all -inline {\S+} $line] {
+      if {[string match net:* $word]} {
+        set name [string range $word 4 end]
+        if {$name ne "VDD" && $name ne "VSS"} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets]]
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# cells that the post-route stage added, on the nets of a report
+proc added_cells {names} {
+  set cells [dict create]
+  foreach name $names {
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+      error "route_mend: net $name of the router's report is not in the database"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clk_eco_* [$inst getName]] || [string match hold_eco_* [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# One round: the added cells on the named nets are placed again with two free
+# sites on each side (the stage placed them with one), the wires of the named
+# nets and of the moved cells' nets come off, and the incremental global
+# router gives the moved cells' nets new guides.
+proc clear_nets {names with_hold} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set cells [added_cells $names]
+  if {$with_hold} {
+    set added [add_hold_buffers $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_HOLD_SETUP_FLOOR_PS) hold_mend]
+    utl::info FLW 978 "route_mend: $added hold buffers"
+    foreach inst [$block getInsts] {
+      if {[string match hold_mend_* [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 2 2
+  }
+  detailed_placement
+  foreach inst $cells {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 974 "route_mend: [llength $cells] added cells placed again, wires of $cleared nets taken off"
+}
+
+# The post-route stage's last report: that of its hold round if it had one
+set report $::env(REPORTS_DIR)/5_4_eco_routed_drc.rpt
+set hold_report $::env(REPORTS_DIR)/5_4_eco_hold_drc.rpt
+if {[file exists $hold_report] && [file mtime $hold_report] >= [file mtime $report]} {
+  set report $hold_report
+}
+if {![file exists $report]} {
+  error "route_mend: the post-route stage's report $report is missing"
+}
+
+set arguments [list -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+lassign [report_nets $report] left names
+utl::info FLW 973 "route_mend: [file tail $report], $left violations on [llength $names] nets"
+
+# Hold on the post-route stage's last extraction. Its hold round left -4.3 ps
+# in top-route-8 at a queue register of the feature decoder whose neighbour
+# on the same net got a delay cell, which made the shared net faster.
+source $::env(HERSE_ROOT)/flow/herse_top/hold_buffers.tcl
+set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set hold_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
+if {[file exists $hold_spef] && [file mtime $hold_spef] >= [file mtime $spef]} {
+  set spef $hold_spef
+}
+if {![file exists $spef]} {
+  error "route_mend: the post-route stage's extraction $spef is missing"
+}
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 979 [format "route_mend: on %s, setup %.1f ps, hold %.1f ps" [file tail $spef] $setup $hold]
+set with_hold [expr {$hold < $::env(TOP_ECO_HOLD_TARGET_PS)}]
+
+for {set round 1} {($left > 0 || $with_hold) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
+  clear_nets $names $with_hold
+  set with_hold 0
+  set report $::env(REPORTS_DIR)/5_5_mend_${round}_drc.rpt
+  file delete -force $report
+  detailed_route -output_drc $report {*}$arguments
+  if {![file exists $report]} {
+    error "route_mend: the router wrote no report $report"
+  }
+  lassign [report_nets $report] left names
+  utl::info FLW 973 "route_mend: round $round, $left violations on [llength $names] nets"
+}
+if {$left != 0} {
+  utl::warn FLW 975 "route_mend: $left detailed-route violations left"
+}
+set file [open $::env(REPORTS_DIR)/5_5_mend.txt w]
+puts $file "detailed-route violations left: $left"
+close $file
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
