@@ -308,7 +308,9 @@ delay buffers ahead of their gate or leaf, and a late gate moves to an earlier c
 (``flow/herse_top/clock_balance.tcl``). After routing, the post-route stage reads the extracted arrivals at SS and FF
 and takes out single-load buffers above late branches or puts a delay buffer ahead of early leaves and gates, where no
 near-critical setup or hold path loses slack (``flow/herse_top/clock_eco.py``). Registers more than 30 um from their
-leaf buffer get a leaf buffer of their own.
+leaf buffer get a leaf buffer of their own. The routes of the changed clock nets keep no non-default rule: the tree's
+double spacing is taken off every clock net before the post-route stage routes, since the router applied it to the vias
+that the first route had dropped on clock pins beside the supply rails and could not clear them.
 ``clk_noc`` serves only the west end of the spine.
 
 Clock gates (``herse_clock_gate``) sit on each SRAM clock, the weight buffers' bias registers, the holding register,
