@@ -702,6 +702,39 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_route7.rst`_
+   * - top-route-8
+     - herse_top
+     - post-route stage with sizes, clock edits, non-default rule off and a round of hold buffers (fff3fd8), then the mend stage (c94b1c2), on top-route-6's routing
+     - +1.6 (final stage's report)
+     - 0
+     - +7.9 / +5.0 (top-signoff-8)
+     - 
+     - 0 router violations
+     - 66,740
+     - 9,635 cells
+     - `top_route8.rst`_
+   * - top-signoff-8
+     - herse_top
+     - whole signoff run, recorded: SIGNOFF FAIL (slack and electrical on pending rows that matched nothing; rtl and clocks open)
+     - +1.6
+     - 0
+     - +7.9 / +5.0
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route8.rst`_
+   * - top-signoff-9
+     - herse_top
+     - whole signoff run on top-route-8 without the two stale rows, recorded: SIGNOFF OPEN (27 passed; rtl and clocks open)
+     - +1.6
+     - 0
+     - +7.9 / +5.0
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route8.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -740,3 +773,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route5.rst: top_route5.rst
 .. _top_route6.rst: top_route6.rst
 .. _top_route7.rst: top_route7.rst
+.. _top_route8.rst: top_route8.rst
