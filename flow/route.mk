@@ -126,6 +126,15 @@ TOP_ECO_HOLD_SETUP_FLOOR_PS ?= 10
 # under the hold target on the post-route stage's last extraction. The post-route stage's output is kept as 5_4_eco_out.odb,
 # so that the mend always starts from it.
 TOP_MEND_ROUNDS ?= 2
+# Port registers later than the clock window less TOP_MEND_SKEW_CATCH_PS
+# get an earlier feed of their branch in the mend's first round, where the
+# estimate keeps every register under it within the window less
+# TOP_MEND_SKEW_MARGIN_PS and its inputs' setup over the floor
+# (port_skew.tcl).
+TOP_MEND_SKEW ?= 1
+TOP_MEND_SKEW_CATCH_PS ?= 0
+TOP_MEND_SKEW_MARGIN_PS ?= 8
+TOP_MEND_SKEW_SETUP_FLOOR_PS ?= 10
 TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
   TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_CLOCK_MARGIN_PS=$(TOP_ECO_CLOCK_MARGIN_PS) \
   TOP_ECO_CLOCK_EDITS=$(TOP_ECO_CLOCK_EDITS) TOP_ECO_CLOCK_SETUP_LIST_PS=$(TOP_ECO_CLOCK_SETUP_LIST_PS) \
@@ -166,11 +175,13 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_4_eco_out.odb --log $(TOP)/route_eco_copy.log \
 	  -- cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_out.odb
 	$(stage) --name top-route-mend --stamp $(TOP)/route_mend.stamp --after $(TOP)/route_eco_copy.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/grt_pre.tcl \
+	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/port_skew.tcl flow/herse_top/grt_pre.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_mend.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_mend.tcl \
 	    RUN_LOG_NAME_STEM=5_5_route_mend MEND_ODB=5_4_eco_out.odb TOP_MEND_ROUNDS=$(TOP_MEND_ROUNDS) \
-	    TOP_ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) TOP_ECO_HOLD_SETUP_FLOOR_PS=$(TOP_ECO_HOLD_SETUP_FLOOR_PS))
+	    TOP_ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) TOP_ECO_HOLD_SETUP_FLOOR_PS=$(TOP_ECO_HOLD_SETUP_FLOOR_PS) \
+	    TOP_MEND_SKEW=$(TOP_MEND_SKEW) TOP_MEND_SKEW_CATCH_PS=$(TOP_MEND_SKEW_CATCH_PS) \
+	    TOP_MEND_SKEW_MARGIN_PS=$(TOP_MEND_SKEW_MARGIN_PS) TOP_MEND_SKEW_SETUP_FLOOR_PS=$(TOP_MEND_SKEW_SETUP_FLOOR_PS))
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_mend.stamp \

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Draw a placed database as a small PNG: macros, cells coloured by unit, pins."""
+"""Draw a placed database as a small PNG: macros, cells coloured by unit, pins.
+
+Fill, tap and decap cells are left out, so that a filled database shows its
+logic as a placed one does.
+"""
 
 import argparse
 import pathlib
@@ -21,6 +25,9 @@ puts $out "D [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $d
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "M" : "C"}]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} {
+    set kind F
+  }
   puts $out "$kind [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [$inst getName]"
 }
 foreach bterm [$block getBTerms] {

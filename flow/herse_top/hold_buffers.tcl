@@ -37,17 +37,41 @@ proc pin_slack {name kind} {
   return $slack
 }
 
-proc add_hold_buffers {target setup_floor prefix} {
+# extra: ps to add to the target at named pins (get_full_name), for paths
+# whose launch clock is about to move earlier (port_skew.tcl); those pins
+# are taken whatever their slack now
+proc add_hold_buffers {target setup_floor prefix {extra {}}} {
   set block [ord::get_db_block]
   set cells {}
   foreach size {1 2 3 4} {
     lappend cells [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
   }
+  set entries [hold_endpoints $target]
+  set listed [dict create]
+  foreach entry $entries {
+    dict set listed [lindex $entry 1] 1
+  }
+  foreach name [dict keys $extra] {
+    if {[dict exists $listed $name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set inst [$iterm getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [lsearch -exact {D SI} [[$iterm getMTerm] getName]] < 0} {
+      utl::warn FLW 976 "route_mend: no hold buffer at $name, which is no register input"
+      continue
+    }
+    lappend entries [list $iterm $name]
+  }
   set added 0
   set index 0
-  foreach entry [hold_endpoints $target] {
+  foreach entry $entries {
     lassign $entry iterm name
-    if {[pin_slack $name min] >= $target} {
+    set pin_target $target
+    if {[dict exists $extra $name]} {
+      set pin_target [expr {$target + [dict get $extra $name]}]
+    }
+    if {[pin_slack $name min] >= $pin_target} {
       continue
     }
     # a pin with less setup than the smallest cell's delay over the floor
@@ -79,7 +103,7 @@ proc add_hold_buffers {target setup_floor prefix} {
         break
       }
       set kept $cell
-      if {$hold >= $target} {
+      if {$hold >= $pin_target} {
         break
       }
     }
@@ -93,8 +117,8 @@ proc add_hold_buffers {target setup_floor prefix} {
       utl::warn FLW 976 [format "route_mend: no hold buffer at %s, it would leave under %.1f ps of setup" $name $setup_floor]
       continue
     }
-    utl::info FLW 977 [format "route_mend: %s in front of %s, hold %.1f ps, setup %.1f ps" \
-      [$kept getName] $name [pin_slack $name min] [pin_slack $name max]]
+    utl::info FLW 977 [format "route_mend: %s in front of %s, hold %.1f ps (target %.1f), setup %.1f ps" \
+      [$kept getName] $name [pin_slack $name min] $pin_target [pin_slack $name max]]
     incr added
   }
   return $added

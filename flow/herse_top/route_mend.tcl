@@ -74,18 +74,26 @@ proc added_cells {names} {
 # sites on each side (the stage placed them with one), the wires of the named
 # nets and of the moved cells' nets come off, and the incremental global
 # router gives the moved cells' nets new guides.
-proc clear_nets {names with_hold} {
+proc clear_nets {names with_hold skew_plan} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set cells [added_cells $names]
-  if {$with_hold} {
-    set added [add_hold_buffers $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_HOLD_SETUP_FLOOR_PS) hold_mend]
+  set extra [dict create]
+  if {[dict size $skew_plan] > 0} {
+    set extra [dict get $skew_plan extra]
+  }
+  if {$with_hold || [dict size $extra] > 0} {
+    set added [add_hold_buffers $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_HOLD_SETUP_FLOOR_PS) hold_mend $extra]
     utl::info FLW 978 "route_mend: $added hold buffers"
     foreach inst [$block getInsts] {
       if {[string match hold_mend_* [$inst getName]]} {
         lappend cells $inst
       }
     }
+  }
+  # the clock edit comes after every timing query of the round
+  if {[dict size $skew_plan] > 0} {
+    lappend names {*}[apply_port_skew $skew_plan]
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -145,6 +153,7 @@ utl::info FLW 973 "route_mend: [file tail $report], $left violations on [llength
 # in top-route-8 at a queue register of the feature decoder whose neighbour
 # on the same net got a delay cell, which made the shared net faster.
 source $::env(HERSE_ROOT)/flow/herse_top/hold_buffers.tcl
+source $::env(HERSE_ROOT)/flow/herse_top/port_skew.tcl
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 set hold_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
 if {[file exists $hold_spef] && [file mtime $hold_spef] >= [file mtime $spef]} {
@@ -162,9 +171,27 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 979 [format "route_mend: on %s, setup %.1f ps, hold %.1f ps" [file tail $spef] $setup $hold]
 set with_hold [expr {$hold < $::env(TOP_ECO_HOLD_TARGET_PS)}]
 
-for {set round 1} {($left > 0 || $with_hold) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
-  clear_nets $names $with_hold
+# Port registers outside the clock window (port_skew.tcl)
+set skew_plan [dict create]
+if {$::env(TOP_MEND_SKEW)} {
+  set skew_plan [plan_port_skew [expr {0.05 * 909.0}] $::env(TOP_MEND_SKEW_CATCH_PS) $::env(TOP_MEND_SKEW_MARGIN_PS) \
+    $::env(TOP_MEND_SKEW_SETUP_FLOOR_PS) $::env(TOP_ECO_HOLD_TARGET_PS)]
+} else {
+  utl::warn FLW 981 "route_mend: port registers' clock arrivals left as they are (TOP_MEND_SKEW=0)"
+}
+set skew_summary "none"
+if {[dict size $skew_plan] > 0} {
+  lassign [dict get $skew_plan shift] shift_late shift_early
+  set skew_summary [format "%s fed from %s, %d clock pins about %.1f ps (SS) and %.1f ps (FF) earlier, %d delay cells out, %d cells to SLVT, %d pins with added hold targets" \
+    [[dict get $skew_plan feed] getName] [[dict get $skew_plan net] getName] [llength [dict get $skew_plan members]] \
+    $shift_late $shift_early [llength [dict get $skew_plan removals]] [llength [dict get $skew_plan swapped]] \
+    [dict size [dict get $skew_plan extra]]]
+}
+
+for {set round 1} {($left > 0 || $with_hold || [dict size $skew_plan] > 0) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
+  clear_nets $names $with_hold $skew_plan
   set with_hold 0
+  set skew_plan [dict create]
   set report $::env(REPORTS_DIR)/5_5_mend_${round}_drc.rpt
   file delete -force $report
   detailed_route -output_drc $report {*}$arguments
@@ -179,6 +206,7 @@ if {$left != 0} {
 }
 set file [open $::env(REPORTS_DIR)/5_5_mend.txt w]
 puts $file "detailed-route violations left: $left"
+puts $file "port register clock edit: $skew_summary"
 close $file
 
 filler_placement $::env(FILL_CELLS)
