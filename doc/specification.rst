@@ -310,7 +310,10 @@ and takes out single-load buffers above late branches or puts a delay buffer ahe
 near-critical setup or hold path loses slack (``flow/herse_top/clock_eco.py``). Registers more than 30 um from their
 leaf buffer get a leaf buffer of their own. The routes of the changed clock nets keep no non-default rule: the tree's
 double spacing is taken off every clock net before the post-route stage routes, since the router applied it to the vias
-that the first route had dropped on clock pins beside the supply rails and could not clear them.
+that the first route had dropped on clock pins beside the supply rails and could not clear them. Registers that are
+still later than the port window after that stage get an earlier feed of their branch in the mend stage: its first
+buffer moves to a net up to three stages higher on the same branch, where the new wire is no longer than the one it
+replaces, with setup and the hold of the paths they launch settled before the edit (``flow/herse_top/port_skew.tcl``).
 ``clk_noc`` serves only the west end of the spine.
 
 Clock gates (``herse_clock_gate``) sit on each SRAM clock, the weight buffers' bias registers, the holding register,
@@ -473,6 +476,29 @@ The customer's specification sets 524,288 cycles for a full-batch timestep at 16
 the lane count. With the 1% for the boundary, a full-batch timestep must take at most 1,059,062 cycles at 8 lanes
 (529,531 at 16). The bench's workload run measures it as the cycles between two status packets with 32 streams, random
 weights and checkpointing on, and prints ``FIGURE timestep_cycles`` and ``FIGURE lanes``.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL of both levels is frozen as last changed in commit ca736e0. From the freeze on, a change to ``rtl/`` names in
+its commit the reason that calls for it: a report of a run, a finding of Herse-LSTM design review, or a failing test.
+
+The freeze rests on these results, each with its run in the run table:
+
+- The slice went through its whole ``signoff run`` from its routed GDS and ended in SIGNOFF PASS (slice-signoff-3).
+- The top went through its whole ``signoff run`` from its routed GDS (top-signoff-10). It ends in SIGNOFF OPEN, not
+  PASS: the one item that fails, the RTL comparison, stands in the pending list. It passes when run alone, so its row
+  is marked as a fault of the tool, and it calls for no RTL change.
+- Line and branch coverage is at least 90% at both levels: 98.7% and 97.9% at the slice, 97.7% and 96.2% at the top.
+- The project's own scripts run in ``make signoff``. The clock-tree and flat-timing scripts still fail: on the trees'
+  insertion and skew, on one setup path into a slice, and on hold at input ports, where the flat script counts the
+  port budgets from a mean clock arrival that takes in the slices' registers. None of these is a matter of the RTL.
+
+The outlines are frozen with the RTL:
+
+- Slice: 147.258 x 103.68 um die, 56.0% utilization routed (cells and macros over the core), against 53% with
+  5 points of tolerance (slice-signoff-3, check-utilization).
+- Top: 635.8 x 342.36 um die, with 11.958 um channels between slices (top-route-9, check-utilization).
 
 Where this specification refines the plan
 -----------------------------------------

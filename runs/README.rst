@@ -735,6 +735,28 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route8.rst`_
+   * - top-route-9
+     - herse_top
+     - mend stage with the port-skew step (1c23794) on top-route-8's post-route stage
+     - +1.6 (final stage's report)
+     - 0
+     - +7.9 / +5.0 (top-signoff-10)
+     - 
+     - 0 router violations
+     - 66,742
+     - 9,635 cells
+     - `top_route9.rst`_
+   * - top-signoff-10
+     - herse_top
+     - whole signoff run on top-route-9 without the clocks row, recorded: SIGNOFF OPEN (28 passed; rtl open)
+     - +1.6
+     - 0
+     - +7.9 / +5.0
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route9.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -774,3 +796,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route6.rst: top_route6.rst
 .. _top_route7.rst: top_route7.rst
 .. _top_route8.rst: top_route8.rst
+.. _top_route9.rst: top_route9.rst
