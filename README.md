@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-9 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. RTL frozen.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top's database of record is top-route-9: top-route-8's post-route stage, then the mend stage with its new port-skew step, which feeds four late port registers earlier on their clock branch (flow of this landing). Its whole `signoff run` (top-signoff-10, figures in `runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, and the one that fails, the RTL comparison, stands in a pending row marked `tool:`. It fails in every whole run after 33 to 38 minutes on its first read, while it passes alone in 219 s. Setup (+1.6 ps at SS) and hold (+5.0 ps at FF) are met at every corner in every mode, every port register lies within the 45.45 ps port-skew window (worst 45.40 ps at SS and 45.05 ps at FF, so with almost no margin), no pin exceeds the slew limit, no clock pin exceeds 60 ps of slew, and DRC on the windows the deck drew, LVS, IR (1.60%) and power (279.8 mW) pass. Our own scripts still fail on the clock tree through the hierarchy and inside the slice, and flat timing reads -9.7 ps of setup on a path into a slice that signoff meets through the slice's view. The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
+**Status: not signed off. RTL frozen.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top's database of record is top-route-9: top-route-8's post-route stage, then the mend stage with its new port-skew step, which feeds four late port registers earlier on their clock branch (flow of 1c23794). Its whole `signoff run` (top-signoff-10, figures in `runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, and the one that fails, the RTL comparison, stands in a pending row marked `tool:`. It fails in every whole run after 33 to 38 minutes on its first read, while it passes alone in 219 s. Setup (+1.6 ps at SS) and hold (+5.0 ps at FF) are met at every corner in every mode, every port register lies within the 45.45 ps port-skew window (worst 45.40 ps at SS and 45.05 ps at FF, so with almost no margin), no pin exceeds the slew limit, no clock pin exceeds 60 ps of slew, and DRC on the windows the deck drew, LVS, IR (1.60%) and power (279.8 mW) pass. Our own scripts still fail on the clock tree through the hierarchy and inside the slice, and flat timing reads -9.7 ps of setup on a path into a slice that signoff meets through the slice's view. The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
 
 ## Targets and results
 
