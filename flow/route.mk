@@ -135,6 +135,38 @@ TOP_MEND_SKEW ?= 1
 TOP_MEND_SKEW_CATCH_PS ?= 0
 TOP_MEND_SKEW_MARGIN_PS ?= 8
 TOP_MEND_SKEW_SETUP_FLOOR_PS ?= 10
+# Clock buffers that the mend's first round takes out, for the insertion
+# delay and skew through the hierarchy (clock_trim.tcl), the setup floor
+# that SLVT swaps keep under the trimmed clocks, and their rounds. The list
+# is what 'make clock-trim-plan' printed on top-route-9's final database
+# (scripts/clock_trim_plan.py): two of the three delay buffers at the root
+# of the top's register tree (every register of the top about 33 ps earlier
+# at SS), a pad or the tap of each pair of slice clock pins and two pads of
+# the latest pair (the pins 17 to 33 ps earlier), and five delay buffers in
+# branches of the top whose registers were the latest at FF. With those
+# buffers read as zero delay the script put the registers through the
+# hierarchy at 496.9 to 584.2 ps at SS and 327.2 to 417.3 ps at FF, and a
+# probe of this stage's plan on that database left setup at +3.2 ps after
+# 43 cells moved to SLVT and hold at +5.0 ps after 5 delay cells. The names
+# are the tree builder's and clock_balance.tcl's, so a rebuilt tree with
+# other names stops the stage. The zero-delay reading is optimistic where
+# the driver above takes on long wires: with a floor of 3 ps the tap of
+# slices 3 and 7 came out 13 ps earlier instead of 21, and the final
+# report read -1.8 ps on a path from slice 7, so the floor is 10 ps.
+TOP_MEND_TRIM_CELLS ?= clk_balance_185 \
+  clkbuf_slices_pad_clkbuf_slices_tap_257_2 \
+  clkbuf_slices_pad_clkbuf_slices_tap_416_2 \
+  clkbuf_slices_pad_clkbuf_slices_tap_416_3 \
+  clkbuf_slices_pad_clkbuf_slices_tap_98_0 \
+  clkbuf_slices_tap_576 \
+  clkbuf_tree_delay_0 \
+  clkbuf_tree_delay_1 \
+  delaybuf_47_clk_core \
+  delaybuf_66_clk_core \
+  delaybuf_88_clk_core \
+  u_state_access/u_wdata_gate/delaybuf_57_clk_core
+TOP_MEND_TRIM_SETUP_FLOOR_PS ?= 10
+TOP_MEND_TRIM_SLVT_ROUNDS ?= 4
 TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
   TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_CLOCK_MARGIN_PS=$(TOP_ECO_CLOCK_MARGIN_PS) \
   TOP_ECO_CLOCK_EDITS=$(TOP_ECO_CLOCK_EDITS) TOP_ECO_CLOCK_SETUP_LIST_PS=$(TOP_ECO_CLOCK_SETUP_LIST_PS) \
@@ -175,13 +207,15 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_4_eco_out.odb --log $(TOP)/route_eco_copy.log \
 	  -- cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_out.odb
 	$(stage) --name top-route-mend --stamp $(TOP)/route_mend.stamp --after $(TOP)/route_eco_copy.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/port_skew.tcl flow/herse_top/grt_pre.tcl \
+	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/port_skew.tcl flow/herse_top/clock_trim.tcl flow/herse_top/grt_pre.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_mend.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_mend.tcl \
 	    RUN_LOG_NAME_STEM=5_5_route_mend MEND_ODB=5_4_eco_out.odb TOP_MEND_ROUNDS=$(TOP_MEND_ROUNDS) \
 	    TOP_ECO_HOLD_TARGET_PS=$(TOP_ECO_HOLD_TARGET_PS) TOP_ECO_HOLD_SETUP_FLOOR_PS=$(TOP_ECO_HOLD_SETUP_FLOOR_PS) \
 	    TOP_MEND_SKEW=$(TOP_MEND_SKEW) TOP_MEND_SKEW_CATCH_PS=$(TOP_MEND_SKEW_CATCH_PS) \
-	    TOP_MEND_SKEW_MARGIN_PS=$(TOP_MEND_SKEW_MARGIN_PS) TOP_MEND_SKEW_SETUP_FLOOR_PS=$(TOP_MEND_SKEW_SETUP_FLOOR_PS))
+	    TOP_MEND_SKEW_MARGIN_PS=$(TOP_MEND_SKEW_MARGIN_PS) TOP_MEND_SKEW_SETUP_FLOOR_PS=$(TOP_MEND_SKEW_SETUP_FLOOR_PS) \
+	    TOP_MEND_TRIM_CELLS="$(TOP_MEND_TRIM_CELLS)" TOP_MEND_TRIM_SETUP_FLOOR_PS=$(TOP_MEND_TRIM_SETUP_FLOOR_PS) \
+	    TOP_MEND_TRIM_SLVT_ROUNDS=$(TOP_MEND_TRIM_SLVT_ROUNDS))
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_mend.stamp \
@@ -210,3 +244,25 @@ views-top: final-top
 
 signoff-top: views-top
 	signoff run signoff/herse_top.toml -j $(NUM_CORES) --out build/signoff/route.top
+
+# The list of TOP_MEND_TRIM_CELLS: scripts/clock_trim_dump.tcl on a routed
+# top's final database at SS and FF, then scripts/clock_trim_plan.py from the
+# seed, with the slice's own arrivals from 'make check-clock-tree
+# LEVEL=herse_slice'. TRIM_WORK_HOME names the flow folder whose final
+# database is read; the list in use came from top-route-9's, before the trim.
+TOP_TRIM_SEED = clkbuf_tree_delay_1 clkbuf_slices_tap_576 clkbuf_slices_pad_clkbuf_slices_tap_98_0 \
+  clkbuf_slices_pad_clkbuf_slices_tap_416_2 clkbuf_slices_pad_clkbuf_slices_tap_257_2
+TRIM_WORK_HOME ?= $(CURDIR)/build/flow/herse_top
+TRIM_DUMP = build/checks/clock_trim
+
+.PHONY: clock-trim-plan
+clock-trim-plan:
+	mkdir -p $(TRIM_DUMP)
+	for corner in slow fast; do \
+	  env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(CURDIR)/flow/herse_top/route.mk WORK_HOME=$(TRIM_WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/scripts/clock_trim_dump.tcl \
+	    RUN_LOG_NAME_STEM=clock_trim_dump_$$corner CORNERS=$$corner TRIM_DUMP_DIR=$(CURDIR)/$(TRIM_DUMP) \
+	    > $(TRIM_DUMP)/dump_$$corner.log 2>&1 || { tail -n 20 $(TRIM_DUMP)/dump_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_trim_plan.py $(TRIM_DUMP) build/checks/clock_tree $(TOP_TRIM_SEED)

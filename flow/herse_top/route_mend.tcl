@@ -74,7 +74,7 @@ proc added_cells {names} {
 # sites on each side (the stage placed them with one), the wires of the named
 # nets and of the moved cells' nets come off, and the incremental global
 # router gives the moved cells' nets new guides.
-proc clear_nets {names with_hold skew_plan} {
+proc clear_nets {names with_hold skew_plan trim_plan} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set cells [added_cells $names]
@@ -94,6 +94,9 @@ proc clear_nets {names with_hold skew_plan} {
   # the clock edit comes after every timing query of the round
   if {[dict size $skew_plan] > 0} {
     lappend names {*}[apply_port_skew $skew_plan]
+  }
+  if {[dict size $trim_plan] > 0} {
+    lappend names {*}[apply_clock_trim $trim_plan]
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -123,6 +126,10 @@ proc clear_nets {names with_hold skew_plan} {
   set cleared 0
   foreach name [lsort -unique $names] {
     set net [find_net $name]
+    if {$net eq "NULL"} {
+      # a net that the clock edits took out
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
@@ -154,6 +161,7 @@ utl::info FLW 973 "route_mend: [file tail $report], $left violations on [llength
 # on the same net got a delay cell, which made the shared net faster.
 source $::env(HERSE_ROOT)/flow/herse_top/hold_buffers.tcl
 source $::env(HERSE_ROOT)/flow/herse_top/port_skew.tcl
+source $::env(HERSE_ROOT)/flow/herse_top/clock_trim.tcl
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 set hold_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
 if {[file exists $hold_spef] && [file mtime $hold_spef] >= [file mtime $spef]} {
@@ -188,10 +196,25 @@ if {[dict size $skew_plan] > 0} {
     [dict size [dict get $skew_plan extra]]]
 }
 
-for {set round 1} {($left > 0 || $with_hold || [dict size $skew_plan] > 0) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
-  clear_nets $names $with_hold $skew_plan
+# Clock buffers out for insertion and skew through the hierarchy
+# (clock_trim.tcl), read after the port-skew plan, since its zero-delay
+# annotation holds until the edit
+set trim_plan [plan_clock_trim $::env(TOP_MEND_TRIM_CELLS) $::env(TOP_MEND_TRIM_SETUP_FLOOR_PS) $::env(TOP_ECO_HOLD_TARGET_PS)]
+set trim_summary "none"
+if {[dict size $trim_plan] > 0} {
+  if {[dict get $trim_plan hold] < $::env(TOP_ECO_HOLD_TARGET_PS)} {
+    set with_hold 1
+  }
+  set trim_summary [format "%d buffers out (%s), %d cells to SLVT, setup %.1f ps and hold %.1f ps read before the hold buffers" \
+    [llength [dict get $trim_plan cells]] [join [lmap inst [dict get $trim_plan cells] {$inst getName}] " "] \
+    [llength [dict get $trim_plan swapped]] [dict get $trim_plan setup] [dict get $trim_plan hold]]
+}
+
+for {set round 1} {($left > 0 || $with_hold || [dict size $skew_plan] > 0 || [dict size $trim_plan] > 0) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
+  clear_nets $names $with_hold $skew_plan $trim_plan
   set with_hold 0
   set skew_plan [dict create]
+  set trim_plan [dict create]
   set report $::env(REPORTS_DIR)/5_5_mend_${round}_drc.rpt
   file delete -force $report
   detailed_route -output_drc $report {*}$arguments
@@ -207,6 +230,7 @@ if {$left != 0} {
 set file [open $::env(REPORTS_DIR)/5_5_mend.txt w]
 puts $file "detailed-route violations left: $left"
 puts $file "port register clock edit: $skew_summary"
+puts $file "clock trim: $trim_summary"
 close $file
 
 filler_placement $::env(FILL_CELLS)

@@ -57,7 +57,7 @@ The project needs these tools on the machine:
 
 - `signoff`, the sign-off command, which judges both levels. Only SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD and Yosys (with `read_slang`) and the ASAP7 platform with its fakeram macros.
-- Verilator 5, Python 3 with its standard library, and GNU make.
+- Verilator 5, Python 3 with its standard library (and numpy for `scripts/clock_trim_plan.py`), and GNU make.
 
 ## Use
 
@@ -68,6 +68,7 @@ The project needs these tools on the machine:
 | `make signoff-slice`, `make signoff-top` | a level's clock tree, routing, post-route repair (at the top also its mend stage), GDS and hand-off views (`build/flow/LEVEL/views/`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, SDC), then its full `signoff run` |
 | `make check-scan-shift`, `check-four-state`, `check-vt-share`, `check-utilization`, `check-clock-tree`, `check-flat-timing`, `check-flat-ir` | the project's own sign-off scripts, each with a record in `runs/` |
 | `make signoff` | both levels to GDS with their full `signoff run`, then every own script; it fails at the end if any of them failed |
+| `make clock-trim-plan` | proposes the clock buffers that the top's mend stage takes out (`TOP_MEND_TRIM_CELLS`), from a routed top's final database and the slice's own clock arrivals |
 | `make vectors` | writes `tests/cases/` from the reference model |
 
 Keep `build/` as a link to a folder outside the checkout.
