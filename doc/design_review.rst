@@ -110,7 +110,8 @@ A check that has not run is marked planned.
      - serious
      - 280 ps top, 290 ps slice and 30 ps reserve, skew 40, 40 and 20 ps, the slice clock pin in the middle of its pin
        range, and the top balanced to the routed slice's measured latency.
-     - the first slice clock-tree run in runs/ and the flat insertion and skew script on the final layout (planned)
+     - the first slice clock-tree run in runs/ and the insertion and skew script on the final layout, which the top
+       passes through the hierarchy on top-route-11 while the slice misses its own 40 ps share
    * - S12 runs too long for the sign-off bench
      - A full-batch timestep is 524,288 cycles at 16 lanes (1,048,576 at 8), gate-level runs repeat each run eight
        times, and with the old state layout spill ran in only 12.5% of the timestep.

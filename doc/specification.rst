@@ -314,6 +314,12 @@ that the first route had dropped on clock pins beside the supply rails and could
 still later than the port window after that stage get an earlier feed of their branch in the mend stage: its first
 buffer moves to a net up to three stages higher on the same branch, where the new wire is no longer than the one it
 replaces, with setup and the hold of the paths they launch settled before the edit (``flow/herse_top/port_skew.tcl``).
+The same stage then takes twelve clock buffers out of the routed tree: two of the three delay buffers at the root of
+the top's register tree, a pad or the tap of each pair of slice clock pins, and delay buffers on the top's latest
+branches. Before the edit it reads those buffers as zero delay, moves the data cells of paths left under 10 ps of
+setup to SLVT, and gives the hold misses delay cells (``flow/herse_top/clock_trim.tcl``). ``make clock-trim-plan``
+chooses the buffers from the routed tree, the near-critical paths and the slice's own arrivals
+(``scripts/clock_trim_plan.py``); the list in ``flow/route.mk`` came from top-route-9.
 ``clk_noc`` serves only the west end of the spine.
 
 Clock gates (``herse_clock_gate``) sit on each SRAM clock, the weight buffers' bias registers, the holding register,
@@ -493,6 +499,8 @@ The freeze rests on these results, each with its run in the run table:
 - The project's own scripts run in ``make signoff``. The clock-tree and flat-timing scripts still fail: on the trees'
   insertion and skew, on one setup path into a slice, and on hold at input ports, where the flat script counts the
   port budgets from a mean clock arrival that takes in the slices' registers. None of these is a matter of the RTL.
+  Since then, on top-route-11, the clock-tree script fails only at the slice's own skew share and the flat script
+  only on hold at input ports, and top-signoff-11 ends as top-signoff-10 did.
 
 The outlines are frozen with the RTL:
 

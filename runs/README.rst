@@ -757,6 +757,50 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route9.rst`_
+   * - top-route-10
+     - herse_top
+     - mend stage with the clock-trim step at a 3 ps setup floor (12 clock buffers out, 43 cells to SLVT) on top-route-9's post-route stage
+     - -1.8 (final stage's report)
+     - -1.8
+     - 
+     - 
+     - 0 router violations
+     - 
+     - 
+     - `top_route10.rst`_
+   * - top-signoff-11pre
+     - herse_top
+     - signoff run --only clocks,slack on top-route-10: slack fails on one path from slice 7, clocks pass
+     - -1.8
+     - -1.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_route10.rst`_
+   * - top-route-11
+     - herse_top
+     - mend stage with the clock-trim step at a 10 ps setup floor (120 cells to SLVT), flow of 44d46cd
+     - +3.2 (final stage's report)
+     - 0
+     - +7.9 / +5.0 (top-signoff-11)
+     - 
+     - 0 router violations
+     - 66,733
+     - 9,632 cells
+     - `top_route10.rst`_
+   * - top-signoff-11
+     - herse_top
+     - whole signoff run on top-route-11, recorded: SIGNOFF OPEN (28 passed; rtl open)
+     - +3.2
+     - 0
+     - +7.9 / +5.0
+     - 
+     - 0 DRC on 448 windows
+     - 42,934 (size check)
+     - 
+     - `top_route10.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -797,3 +841,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route7.rst: top_route7.rst
 .. _top_route8.rst: top_route8.rst
 .. _top_route9.rst: top_route9.rst
+.. _top_route10.rst: top_route10.rst

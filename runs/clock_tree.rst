@@ -216,3 +216,22 @@ to 379 at FF, and no clock gate is over 600 ps any more. The span is still
 set by a few late branches, and the mean lies near 593 ps on the flow's
 extraction, so the late half of the top's registers passes 600 ps. The
 slice's figures are unchanged.
+
+On the routed top of top-route-9 (flow of 1c23794), after the post-route
+clock changes and the mend stage's port-skew step::
+
+    clock_tree: FAIL herse_top func SS FAIL: 1996 clock pins over 600 ps, latest 626.5 ps; skew 105.5 ps over
+    100 ps (52 pins outside the best window), insertion 521.0 to 626.5 ps; herse_top func FF FAIL: skew 112.3 ps
+    over 100 ps (295 pins outside the best window), insertion 338.2 to 450.4 ps
+
+On the routed top of top-route-11 (flow of 44d46cd, `top_route10.rst`), with
+twelve clock buffers taken out by the mend stage::
+
+    make check-clock-tree LEVEL=herse_top
+    clock_tree: PASS herse_top func SS PASS: insertion 497.1 to 590.8 ps (limit 600), mean 544.6 ps, skew 93.7 ps
+    (limit 100), 33454 pins; herse_top func FF PASS: insertion 327.0 to 416.9 ps (limit 600), mean 366.3 ps, skew
+    89.9 ps (limit 100), 33454 pins
+
+The top now meets the specification's figures through the hierarchy. The
+slice's own figures are unchanged, so ``make check-clock-tree`` without a level
+still fails at the slice's share.

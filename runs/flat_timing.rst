@@ -212,3 +212,24 @@ feature stream's input ports into the decoder's queue, where sign-off meets
 hold (+3.7 ps): at FF the slices' registers have a mean arrival of 346.9 to
 363.2 ps and the top's own 379.9 ps, so the flat mean again lies earlier than
 the top's, as traced above.
+
+On the routed top of top-route-11 (`top_route10.rst`), after the mend stage
+took twelve clock buffers out::
+
+    flat_timing: PASS func slow: setup 4.5 ps (TNS 0.0 ps), hold 7.9 ps, slice sinks 435.5 to 595.4 ps
+    flat_timing: FAIL func fast: hold -4.5 ps
+    flat_timing: PASS shift slow: setup 575.4 ps (TNS 0.0 ps), hold 28.9 ps, slice sinks 462.6 to 595.4 ps
+    flat_timing: FAIL shift fast: hold -1.1 ps
+    flat_timing: PASS bist slow: setup 4.5 ps (TNS 0.0 ps), hold 7.9 ps, slice sinks 435.6 to 595.4 ps
+    flat_timing: PASS bist fast: setup 219.9 ps (TNS 0.0 ps), hold 5.0 ps, slice sinks 291.0 to 406.5 ps
+
+Setup now passes: the top came about 33 ps earlier against 13 to 33 ps for
+the slice pins, and the tile loader's path into ``u_slice[3]``, which read
+-9.7 ps on top-route-9, has 309.0 ps at FF and is no longer the worst at SS.
+The hold misses at FF are on input ports. The worst runs from ``scan_in[6]``
+(``scan_in[7]`` in shift) into the scan input of
+``u_slice[3]/u_ctrl/word_count[4]``, and the rest from the feature stream's
+ports into the decoder's queue (-2.1 ps at worst). At FF the check reads the
+top's own registers at a mean of 360.8 ps and the slices' at 336.4 to
+356.1 ps, so the flat mean again lies earlier than the top's, as traced
+above. Sign-off meets hold at FF (+5.0 ps, top-signoff-11).
