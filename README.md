@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-11 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. RTL frozen.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top's database of record is top-route-11: top-route-9's post-route stage, then the mend stage with its port-skew step and a new clock-trim step, which takes twelve clock buffers out of the routed tree (flow of 44d46cd). Its whole `signoff run` (top-signoff-11, figures in `runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, and the one that fails, the RTL comparison, stands in a pending row marked `tool:`. It fails in every whole run after 33 to 38 minutes on its first read, while it passes alone in 219 s. Setup (+3.2 ps at SS) and hold (+5.0 ps at FF) are met at every corner in every mode, every port register lies within the 45.45 ps port-skew window (worst 41.6 ps at SS and 36.9 ps at FF), no pin exceeds the slew limit, no clock pin exceeds 60 ps of slew, and DRC on the windows the deck drew, LVS, IR (1.61%) and power (279.6 mW) pass. The clock tree now meets the specification through the hierarchy (497.1 to 590.8 ps of insertion, 93.7 ps of skew at SS and 89.9 ps at FF), but the slice's own tree still misses its 40 ps share of the skew, so our clock-tree script fails at the slice. Flat timing now meets setup and reads up to -4.5 ps of hold at FF on input ports, where signoff meets hold. The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
+**Status: not signed off. RTL frozen.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top's database of record is top-route-11: the post-route stage of top-route-8, kept since, then the mend stage with its port-skew step and a new clock-trim step, which takes twelve clock buffers out of the routed tree (flow of 44d46cd). Its whole `signoff run` (top-signoff-11, figures in `runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, and the one that fails, the RTL comparison, stands in a pending row marked `tool:`. It fails in every whole run after 33 to 38 minutes on its first read, while it passes alone in 219 s. Setup (+3.2 ps at SS) and hold (+5.0 ps at FF) are met at every corner in every mode, every port register lies within the 45.45 ps port-skew window (worst 41.6 ps at SS and 36.9 ps at FF), no pin exceeds the slew limit, no clock pin exceeds 60 ps of slew, and DRC on the windows the deck drew, LVS, IR (1.61%) and power (279.6 mW) pass. The clock tree now meets the specification through the hierarchy (497.1 to 590.8 ps of insertion, 93.7 ps of skew at SS and 89.9 ps at FF), but the slice's own tree still misses its 40 ps share of the skew, so our clock-tree script fails at the slice. Flat timing now meets setup and reads up to -4.5 ps of hold at FF on input ports, where signoff meets hold. The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
 
 ## Targets and results
 
