@@ -14,7 +14,8 @@ SLICE_ROUTE = flow/herse_slice/route.mk flow/herse_slice/config.mk flow/common/p
 
 cts-slice: place-slice
 	$(stage) --name slice-cts --stamp $(SLICE)/cts.stamp --after $(SLICE)/dp.stamp \
-	  --inputs $(SLICE_ROUTE) flow/herse_slice/cts_pre.tcl flow/herse_slice/cts_post.tcl flow/herse_slice/func.sdc \
+	  --inputs $(SLICE_ROUTE) flow/herse_slice/cts_pre.tcl flow/herse_slice/cts_post.tcl flow/herse_slice/clock_balance.tcl \
+	    flow/herse_slice/func.sdc \
 	  --outputs $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc --log $(SLICE)/cts.log \
 	  -- $(call orfs_route,herse_slice,do-4_1_cts do-4_cts)
 	$(call report,herse_slice,4_cts,cts)

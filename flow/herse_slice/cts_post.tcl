@@ -7,6 +7,8 @@ read_sdc $::env(HERSE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(HERSE_ROOT)/flow/herse_slice/clock_balance.tcl
+
 report_clock_skew -setup
 report_clock_latency -include_internal_latency
 

@@ -11,6 +11,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # read again in the hook after it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERSE_ROOT)/flow/herse_slice/cts_post.tcl
+export SLICE_CLOCK_PORT = clk_core
+export SLICE_CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
+export SLICE_CLOCK_PAD_PS = 20
+export SLICE_CLOCK_GATE_ROOT_CELL = ICGx5_ASAP7_75t_L
 export HERSE_SDC = $(HERSE_ROOT)/flow/herse_slice/func.sdc
 
 # global and detailed routing, signals on M2 to M6 (config.mk)
