@@ -99,12 +99,14 @@ def parse_run(log):
     lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
     found = re.search(r"^BIST pass bits 35\.\.0 ([01]{36}) all ([01])$", text, flags=re.M)
     cycles = re.search(r"^BIST result after (\d+) core cycles$", text, flags=re.M)
+    allocated = re.search(r"^- Verilator: cpu [\d.]+ s on \d+ threads?; allocated (\d+) MB", text, flags=re.M)
     errors = [line for line in lines if line.startswith("BENCH ERROR")]
     verdict = lines[-1].strip() if lines else ""
     if "BENCH FAIL" in text or verdict != "BENCH PASS":
         verdict = "BENCH FAIL"
     return {"bits": found.group(1) if found else None, "all": found.group(2) if found else None,
-            "cycles": int(cycles.group(1)) if cycles else None, "errors": errors, "verdict": verdict}
+            "cycles": int(cycles.group(1)) if cycles else None,
+            "allocated": allocated.group(1) if allocated else "-", "errors": errors, "verdict": verdict}
 
 
 def main():
@@ -188,11 +190,13 @@ def main():
             extra = [f"+expect_pass={int(expected, 2):09x}"] if args.expect_clean else []
             log = out / f"{name}.log"
             # The bench opens no file, so it runs from the out folder.
-            code, elapsed, peak = run_measured([str(binary)] + plusargs + extra, log, args.timeout, cwd=out)
+            # The peak size of a run would count the script's own image at the fork, so the report gives the
+            # allocation that the simulation prints.
+            code, elapsed, _ = run_measured([str(binary)] + plusargs + extra, log, args.timeout, cwd=out)
             seconds[name] = elapsed
             result = parse_run(log)
             lines.append(f"run {name}: {' '.join(plusargs + extra)}")
-            lines.append(f"  {elapsed:.0f} s, peak {peak:.0f} MB, exit {code}, "
+            lines.append(f"  {elapsed:.0f} s, {result['allocated']} MB allocated, exit {code}, "
                          f"BIST {result['cycles'] if result['cycles'] is not None else '-'} core cycles")
             lines.append(f"  pass bits 35..0 {result['bits'] or 'not printed'} all {result['all'] or '-'}")
             lines.append(f"  expected        {expected}")
@@ -223,7 +227,8 @@ def main():
     (out / "report.txt").write_text("\n".join(lines) + "\n")
     report = pathlib.Path(args.out) / "report.txt"
     if passed:
-        print(f"bist_gate: PASS {len(RUNS) if not args.only else len(args.only)} runs, 36 SRAMs ({report})")
+        ran = f"{len(RUNS)} runs" if not args.only else f"{len(args.only)} of {len(RUNS)} runs ({', '.join(args.only)})"
+        print(f"bist_gate: PASS {ran}, 36 SRAMs ({report})")
         return 0
     more = f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""
     print(f"bist_gate: FAIL {failures[0]}{more} ({report})")
