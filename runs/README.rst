@@ -801,6 +801,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route10.rst`_
+   * - bist-gate-1
+     - herse_top and 8 herse_slice, final netlists
+     - memory BIST of all 36 SRAMs in one gate-level run on top-route-11 and slice-signoff-3, pass; planted faults drop exactly their own bits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 276,065 instances
+     - 
+     - `bist_gate.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -842,3 +853,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route8.rst: top_route8.rst
 .. _top_route9.rst: top_route9.rst
 .. _top_route10.rst: top_route10.rst
+.. _bist_gate.rst: bist_gate.rst
