@@ -136,20 +136,20 @@ fell within 8 cycles of the start beat and stayed low until the result.
      - time
      - peak memory
    * - netlist read and cell models
-     - 5 s
+     - 4 s
      -
    * - verilation (41.5 MB of sources, 276,065 cell and SRAM instances)
-     - 205 s
-     - 2.64 GB
+     - 199 s
+     - 2.65 GB
    * - C++ build, 117 files at ``-O1``
-     - 244 s
-     - 0.53 GB a compile job
+     - 238 s
+     - 0.52 GB a compile job
    * - each BIST run, full March C- on all 36 SRAMs
      - 4 to 5 s
      - 13 MB allocated
    * - whole target
-     - 7 min 58 s
-     - 2.70 GB (GNU time, largest process)
+     - 7 min 44 s
+     - 2.71 GB (GNU time, largest process)
 
 A full March pass of all 36 SRAMs is cheap, so nothing was cut. The build is
 the cost, and every run reuses it.

@@ -43,7 +43,10 @@ class CheckError(Exception):
 
 
 def run_measured(command, log, timeout, cwd=None):
-    """Run a command into its log; returns seconds and the peak resident size of it and its children in MB."""
+    """Run a command into its log; returns its exit code, seconds and peak resident size in MB.
+
+    The peak counts the largest of the command and its children, and also this script's own image at the fork.
+    """
     started = time.time()
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
@@ -121,7 +124,7 @@ def main():
     parser.add_argument("--only", action="append", help="run only these runs (by name)")
     parser.add_argument("--expect-clean", action="store_true",
                         help="judge every run against 36 passing SRAMs, so a fault run must fail")
-    parser.add_argument("--reuse", action="store_true", help="run the bench already built in the out folder")
+    parser.add_argument("--reuse", action="store_true", help="run the bench already built in the out folder, without reading the netlists again")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).resolve()

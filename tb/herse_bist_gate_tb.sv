@@ -157,7 +157,7 @@ module herse_bist_gate_tb;
   bit     bist_started = 0;
   bit     ready_fell = 0;
   longint start_cycle;
-  int     packets = 0;
+  int     hid_beats = 0;
   logic [127:0] result_header;
   bit     result_last;
   longint result_cycle;
@@ -167,16 +167,16 @@ module herse_bist_gate_tb;
       fail("memory request from an engine that holds no stream");
     end
     if (armed && m_axis_hid_tvalid && m_axis_hid_tready) begin
-      packets++;
-      if (packets == 1) begin
+      hid_beats++;
+      if (hid_beats == 1) begin
         result_header = m_axis_hid_tdata;
         result_last = m_axis_hid_tlast;
         result_cycle = core_cycle;
       end else begin
-        fail($sformatf("result stream beat %0d, where only the BIST result was due", packets));
+        fail($sformatf("result stream beat %0d, where only the BIST result was due", hid_beats));
       end
     end
-    if (bist_started && packets == 0) begin
+    if (bist_started && hid_beats == 0) begin
       if (!s_axis_feat_tready) begin
         ready_fell = 1;
       end else if (ready_fell) begin
@@ -242,7 +242,7 @@ module herse_bist_gate_tb;
       expected[fault_sram] = 1'b0;
     end
 
-    // The bad-input case of the check: a fault run judged against another expectation must fail.
+    // The check's failing-input run gives a fault run the expectation of a clean one.
     if ($value$plusargs("expect_pass=%h", expected)) begin
       $display("expected pass bits given as %09h", expected);
     end
@@ -296,7 +296,7 @@ module herse_bist_gate_tb;
     s_axis_feat_tlast = 0;
     $display("BIST start accepted in core cycle %0d", start_cycle);
 
-    while (packets == 0) begin
+    while (hid_beats == 0) begin
       @(posedge clk_core);
       if (core_cycle - start_cycle > BIST_LIMIT_CYCLES) begin
         give_up($sformatf("no BIST result packet within %0d cycles of the start", BIST_LIMIT_CYCLES));
