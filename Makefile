@@ -238,7 +238,7 @@ bench-top:
 # the project's own scripts. Every check runs, and the target fails at the end
 # if any of them failed.
 OWN_CHECKS = check-floorplan check-scan-shift check-four-state check-vt-share check-utilization \
-	check-clock-tree check-flat-timing check-flat-ir
+	check-clock-tree check-flat-timing check-flat-ir check-bist-gate
 
 signoff:
 	failed=""; \

@@ -36,6 +36,7 @@ Each figure comes from the run named in the last column. The run records are in 
 | coverage | 90% of lines and branches | slice 98.7% and 97.9%; top 97.7% and 96.2% | bench upkeep runs, 3805290; top-signoff-11 |
 | mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-11 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | check-scan-shift on top-route-11 |
+| BIST on the final netlists | every SRAM passes in simulation on the final netlist | 36 of 36 pass in one gate-level run of the top's and the eight slices' final netlists; a planted fault drops exactly its own pass bit | bist-gate-1 on top-route-11 and slice-signoff-3 netlists |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on 2610099 |
 
 ## Repository
