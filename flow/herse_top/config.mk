@@ -23,5 +23,5 @@ export MAX_ROUTING_LAYER = M7
 include $(HERSE_ROOT)/flow/herse_top/floorplan.mk
 include $(HERSE_ROOT)/flow/herse_top/place.mk
 
-# keep the RTL's state encodings (see the hook's header)
+# keep the RTL's state encodings and register names
 export SYNTH_CANONICALIZE_TCL = $(HERSE_ROOT)/flow/herse_top/synth_canonicalize.tcl

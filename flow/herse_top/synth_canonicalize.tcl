@@ -12,3 +12,12 @@ setattr -set fsm_encoding {"none"} w:*
 # read as a data register that the RTL does not have.
 memory_collect
 memory_map
+
+# Flip-flop names
+# Flops are cut to single bits and named after their RTL registers while
+# each register still has its own wire. Otherwise a register that drives an
+# output port is named after the port. opt_dff runs first because a flop that
+# it rebuilds loses its name, and Tcl's own rename hides the Yosys command.
+simplemap t:\$*ff*
+opt_dff
+yosys rename -wire t:\$_*DFF*
