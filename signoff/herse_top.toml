@@ -59,8 +59,9 @@ reason = "request and acknowledge of the bridge's reset handshake, each held unt
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_noc_bridge.u_rd_req_fifo.wr_gray", "u_noc_bridge.u_rd_req_fifo.wr_bin[1]", "u_noc_bridge.u_rd_req_fifo.rd_gray",
-  "u_noc_bridge.u_wr_req_fifo.wr_bin", "u_noc_bridge.u_wr_req_fifo.rd_gray",
+  "u_noc_bridge.u_rd_req_fifo.rd_bin[1]", "u_noc_bridge.u_wr_req_fifo.wr_gray", "u_noc_bridge.u_wr_req_fifo.rd_gray",
   "u_noc_bridge.u_rd_data_fifo.wr_gray", "u_noc_bridge.u_rd_data_fifo.wr_bin[2]", "u_noc_bridge.u_rd_data_fifo.rd_gray",
+  "u_noc_bridge.u_rd_data_fifo.rd_bin[2]",
   "u_noc_bridge.u_wr_rsp_fifo.wr_gray", "u_noc_bridge.u_wr_rsp_fifo.wr_bin[2]", "u_noc_bridge.u_wr_rsp_fifo.rd_gray"]
 gated_by = ["u_noc_bridge.core_req", "u_noc_bridge.core_wait", "u_noc_bridge.u_ack_to_core.q",
   "u_noc_bridge.noc_ack", "u_noc_bridge.u_req_to_noc.q", "u_noc_bridge.u_axi_master.arvalid_q",
