@@ -27,6 +27,8 @@ grt-slice: cts-slice
 	  -- $(call orfs_route,herse_slice,do-5_1_grt)
 
 # detailed routing and fill, then the post-route repair, which writes 5_route
+# and repairs hold below SLICE_ECO_HOLD_TARGET_PS (ps)
+SLICE_ECO_HOLD_TARGET_PS ?= 8
 route-slice: grt-slice
 	$(stage) --name slice-detail-route --stamp $(SLICE)/route.stamp --after $(SLICE)/grt.stamp \
 	  --inputs $(SLICE_ROUTE) \
@@ -36,7 +38,7 @@ route-slice: grt-slice
 	  --inputs $(SLICE_ROUTE) flow/herse_slice/route_eco.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc --log $(SLICE)/route_eco.log \
 	  -- $(call orfs_route,herse_slice,run RUN_SCRIPT=$(CURDIR)/flow/herse_slice/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco)
+	    RUN_LOG_NAME_STEM=5_4_route_eco SLICE_ECO_HOLD_TARGET_PS=$(SLICE_ECO_HOLD_TARGET_PS))
 
 final-slice: route-slice
 	$(stage) --name slice-final --stamp $(SLICE)/final.stamp --after $(SLICE)/route_eco.stamp \
@@ -136,36 +138,11 @@ TOP_MEND_SKEW ?= 1
 TOP_MEND_SKEW_CATCH_PS ?= 0
 TOP_MEND_SKEW_MARGIN_PS ?= 8
 TOP_MEND_SKEW_SETUP_FLOOR_PS ?= 10
-# Clock buffers that the mend's first round takes out, for the insertion
-# delay and skew through the hierarchy (clock_trim.tcl), the setup floor
-# that SLVT swaps keep under the trimmed clocks, and their rounds. The list
-# is what 'make clock-trim-plan' printed on top-route-9's final database
-# (scripts/clock_trim_plan.py): two of the three delay buffers at the root
-# of the top's register tree (every register of the top about 33 ps earlier
-# at SS), a pad or the tap of each pair of slice clock pins and two pads of
-# the latest pair (the pins 17 to 33 ps earlier), and five delay buffers in
-# branches of the top whose registers were the latest at FF. With those
-# buffers read as zero delay the script put the registers through the
-# hierarchy at 496.9 to 584.2 ps at SS and 327.2 to 417.3 ps at FF, and a
-# probe of this stage's plan on that database left setup at +3.2 ps after
-# 43 cells moved to SLVT and hold at +5.0 ps after 5 delay cells. The names
-# are the tree builder's and clock_balance.tcl's, so a rebuilt tree with
-# other names stops the stage. The zero-delay reading is optimistic where
-# the driver above takes on long wires: with a floor of 3 ps the tap of
-# slices 3 and 7 came out 13 ps earlier instead of 21, and the final
-# report read -1.8 ps on a path from slice 7, so the floor is 10 ps.
-TOP_MEND_TRIM_CELLS ?= clk_balance_185 \
-  clkbuf_slices_pad_clkbuf_slices_tap_257_2 \
-  clkbuf_slices_pad_clkbuf_slices_tap_416_2 \
-  clkbuf_slices_pad_clkbuf_slices_tap_416_3 \
-  clkbuf_slices_pad_clkbuf_slices_tap_98_0 \
-  clkbuf_slices_tap_576 \
-  clkbuf_tree_delay_0 \
-  clkbuf_tree_delay_1 \
-  delaybuf_47_clk_core \
-  delaybuf_66_clk_core \
-  delaybuf_88_clk_core \
-  u_state_access/u_wdata_gate/delaybuf_57_clk_core
+# Clock buffers that the mend's first round takes out (clock_trim.tcl), the
+# setup floor that its SLVT swaps keep, and their rounds. The tree is now
+# balanced at the clock-tree stage (flow/common/clock_balance.tcl), so the
+# list is empty. 'make clock-trim-plan' proposes one from a routed top.
+TOP_MEND_TRIM_CELLS ?=
 TOP_MEND_TRIM_SETUP_FLOOR_PS ?= 10
 TOP_MEND_TRIM_SLVT_ROUNDS ?= 4
 TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
@@ -183,7 +160,7 @@ TOP_ROUTE = flow/herse_top/route.mk flow/herse_top/config.mk flow/common/platfor
 
 cts-top: place-top
 	$(stage) --name top-cts --stamp $(TOP)/cts.stamp --after $(TOP)/place.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/cts_pre.tcl flow/herse_top/cts_post.tcl flow/herse_top/clock_balance.tcl flow/herse_top/func.sdc \
+	  --inputs $(TOP_ROUTE) flow/herse_top/cts_pre.tcl flow/herse_top/cts_post.tcl flow/herse_top/clock_leaves.tcl flow/common/clock_balance.tcl flow/herse_top/func.sdc \
 	  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc --log $(TOP)/cts.log \
 	  -- $(call orfs_route,herse_top,do-4_1_cts do-4_cts)
 	$(call report,herse_top,4_cts,cts)

@@ -8,14 +8,6 @@ read_sdc $::env(HERSE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [sta::pin_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / max(1, [llength $pins])}]
-}
-
 # Slow clock nets split
 # The builder leaves some nets long enough that their loads see over 200 ps of
 # slew at SS, which also makes their sinks late. Each net whose worst load
@@ -92,8 +84,8 @@ proc split_slow_clock_nets {limit} {
   }
   return [list [llength $slow] $index]
 }
-# Leaf buffers beside their registers (clock_balance.tcl)
-source [file join [file dirname [info script]] clock_balance.tcl]
+# Leaf buffers beside their registers
+source [file join [file dirname [info script]] clock_leaves.tcl]
 utl::info FLW 983 "cts_post: [relocate_leaf_buffers] leaf clock buffers moved to their registers"
 detailed_placement
 estimate_parasitics -placement
@@ -103,25 +95,12 @@ utl::info FLW 975 "cts_post: $split_nets clock nets split with $split_buffers bu
 detailed_placement
 estimate_parasitics -placement
 
-# registers of clk_core, the slices and clock gates left out
-set register_pins {}
-foreach pin [sta::all_registers -clock clk_core -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend register_pins $pin
-  }
-}
-set register_mean [mean_arrival $register_pins]
-
 # Slice branch
-# A slice's flops see its clock pin about TOP_SLICE_LATENCY_PS later (the
-# routed slice's mean arrival at its port registers at SS), so the branch
-# delivers the clock to the slice pins that much ahead of the top's
-# registers. It runs from the clock port down the central channel to a hub
-# at the spine centre, and from there along the spine to one tap per
-# column, which sits between its two slices' clock pins. The short branches
-# get delay buffers until every tap matches the farthest, and a chain
-# ahead of the root sets the mean. A second clock_tree_synthesis in the
-# session stops in characterization (CTS-0065), so the branch is built here.
+# The branch runs from the clock port down the central channel to a hub at
+# the spine centre, and from there along the spine to one tap per column,
+# which sits between its two slices' clock pins. It is built here because a
+# second clock_tree_synthesis in the session stops in characterization
+# (CTS-0065), and the balance below pads it against the rest of the tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -181,7 +160,7 @@ foreach x [dict keys $columns] {
 # trunk: port, root, down the channel every TOP_SLICE_BUFFER_PITCH um, hub
 set pitch $::env(TOP_SLICE_BUFFER_PITCH)
 set head_net [clock_net clk_core_slices_head]
-set head [clock_buffer clkbuf_slices_delay_0 [expr {$port_x - 1.0}] [expr {$port_y - 3.0}] $port_net $head_net]
+clock_buffer clkbuf_slices_delay_0 [expr {$port_x - 1.0}] [expr {$port_y - 3.0}] $port_net $head_net
 set net $head_net
 set y [expr {$port_y - 3.0}]
 set stage 0
@@ -198,8 +177,6 @@ clock_buffer clkbuf_slices_hub [expr {$port_x - 1.0}] $spine_y $net $hub_net
 # Along the spine one chain each way from the hub, a buffer every pitch. A
 # column's tap hangs on the chain where the column lies within a pitch, and
 # the chain goes on from there to the farther column.
-set taps {}
-set tap_slices {}
 foreach side {west east} {
   set xs {}
   foreach x [dict keys $columns] {
@@ -224,7 +201,7 @@ foreach side {west east} {
       incr index
     }
     set tap_net [clock_net clk_core_slices_tap_[expr {int($x)}]]
-    set tap [clock_buffer clkbuf_slices_tap_[expr {int($x)}] $x $spine_y $net $tap_net]
+    clock_buffer clkbuf_slices_tap_[expr {int($x)}] $x $spine_y $net $tap_net
     # Each slice pin gets a buffer of its own beside it. From the tap alone,
     # 64 um of wire to each of the column's two pins gave them 84 to 88 ps of
     # slew at SS on top-route-5 against the 60 ps limit.
@@ -237,12 +214,6 @@ foreach side {west east} {
       $iterm disconnect
       $iterm connect $pin_net
     }
-    lappend taps $tap
-    set slices {}
-    foreach iterm [dict get $columns $x] {
-      lappend slices [string map {\\ {}} [[$iterm getInst] getName]]
-    }
-    lappend tap_slices $slices
   }
 }
 detailed_placement
@@ -250,109 +221,16 @@ estimate_parasitics -placement
 
 odb::dbNet_destroy $slice_clock
 set slice_pins [get_pins u_slice*/clk_core]
-set sta_pin [dict create]
-foreach pin $slice_pins {
-  dict set sta_pin [get_full_name [get_cells -of_objects $pin]] $pin
-}
 
-# equalize the taps: delay buffers ahead of the early ones
-for {set round 0} {$round < 12} {incr round} {
-  set latest 0.0
-  set arrivals {}
-  # by the column's slice pins, since a buffer may now stand between tap and pin
-  foreach tap $taps slices $tap_slices {
-    set arrival 0.0
-    foreach slice $slices {
-      set pin [dict get $sta_pin $slice]
-      set arrival [expr {max($arrival, [sta::pin_property $pin arrival_max_rise])}]
-    }
-    lappend arrivals $arrival
-    set latest [expr {max($latest, $arrival)}]
-  }
-  set added 0
-  foreach tap $taps arrival $arrivals {
-    if {$arrival < $latest - 12.0} {
-      set input [[$tap findITerm A] getNet]
-      set name "clkbuf_slices_pad_[$tap getName]_$round"
-      set padded [clock_net "clk_core_slices_pad_[$tap getName]_$round"]
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $padded
-      lassign [$tap getLocation] tx ty
-      clock_buffer $name [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] $input $padded
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Gated branches and leaves balanced against each other (clock_balance.tcl)
-if {[env_var_equals TOP_CLOCK_BALANCE 0]} {
-  utl::warn FLW 982 "cts_post: branch balance skipped (TOP_CLOCK_BALANCE=0)"
-} else {
-  balance_clock_branches
-}
-
-# Balance: a slice's flops sit TOP_SLICE_LATENCY_PS behind its pin. A chain
-# at the port delays whichever side is early, the slice branch or the rest
-# of the tree.
-proc delay_at_port {name keep} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port_net [[$block findBTerm clk_core] getNet]
-  set out [clock_net ${name}_net]
-  set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-  set x [expr {[$box xMin] / double($dbu) + 1.0}]
-  set y [expr {[$box yMin] / double($dbu) - 3.0}]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
-      $iterm disconnect
-      $iterm connect $out
-    }
-  }
-  return [clock_buffer $name $x $y $port_net $out]
-}
-
-set latency $::env(TOP_SLICE_LATENCY_PS)
-set slice_chain 0
-set tree_chain 0
-for {set step 0} {$step < 24} {incr step} {
-  set register_mean [mean_arrival $register_pins]
-  set slice_mean [mean_arrival $slice_pins]
-  set offset [expr {$slice_mean + $latency - $register_mean}]
-  if {abs($offset) < 10.0} {
-    break
-  }
-  if {$offset > 0} {
-    set head_name [$head getName]
-    set buffer [delay_at_port clkbuf_tree_delay_$tree_chain [list $head_name]]
-    incr tree_chain
-  } else {
-    set keep {}
-    foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
-      if {[[$iterm getInst] getName] ne [$head getName]} {
-        lappend keep [[$iterm getInst] getName]
-      }
-    }
-    set head [delay_at_port clkbuf_slices_chain_$slice_chain $keep]
-    incr slice_chain
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-set register_mean [mean_arrival $register_pins]
-set count [expr {$tree_chain + $slice_chain}]
-set target [expr {$register_mean - $latency}]
-set slice_mean [mean_arrival $slice_pins]
-utl::info FLW 972 [format "cts_post: registers' mean arrival %.1f ps, slices' %.1f ps against %.1f ps, %d buffers ahead of the tree and %d ahead of the slice branch" \
-  $register_mean $slice_mean $target $tree_chain $slice_chain]
+# Whole tree balanced from the top down, with each slice pin counted
+# TOP_SLICE_LATENCY_PS later than it is
+source $::env(HERSE_ROOT)/flow/common/clock_balance.tcl
+balance_clock_tree
+detailed_placement
+estimate_parasitics -placement
 foreach pin $slice_pins {
   utl::info FLW 971 [format "cts_post: %s arrival %.1f ps" [get_full_name $pin] [sta::pin_property $pin arrival_max_rise]]
 }
-detailed_placement
 
 report_clock_skew -setup
 report_clock_latency -include_internal_latency

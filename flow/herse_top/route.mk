@@ -35,32 +35,27 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERSE_ROOT)/flow/herse_top/cts_post.tcl
 export HERSE_SDC = $(HERSE_ROOT)/flow/herse_top/func.sdc
-# the routed slice's mean clock arrival at its port registers at SS
-# (slice-signoff-3), which the slice branch runs ahead of the top's registers
-export TOP_SLICE_LATENCY_PS = 274
 # spacing of the slice branch's buffers (um)
 export TOP_SLICE_BUFFER_PITCH ?= 60
 # distance of each slice pin's own buffer from the pin, towards the spine (um)
 export TOP_SLICE_PIN_BUFFER_UM ?= 3
 # a clock net whose loads see more slew than this at SS is split (cts_post.tcl)
 export TOP_CLOCK_SPLIT_SLEW_PS ?= 80
-# branch balance after the tree (clock_balance.tcl): a group of registers more
-# than TOP_CLOCK_BALANCE_TOL_PS from the median arrival is padded with
-# TOP_CLOCK_PAD_CELL buffers of about TOP_CLOCK_PAD_PS each, or moved to an
-# earlier clock net within TOP_CLOCK_BALANCE_REACH_UM um that has fewer than
-# TOP_CLOCK_BALANCE_MAX_LOADS loads, counting TOP_CLOCK_BALANCE_WIRE_PS per um
-# of wire; leaves move only with TOP_CLOCK_BALANCE_LEAF_MOVES=1; the report
-# counts the registers more than TOP_CLOCK_BALANCE_WINDOW_PS from the mean
-# (5% of the period)
-export TOP_CLOCK_BALANCE ?= 1
-export TOP_CLOCK_BALANCE_TOL_PS ?= 10
-export TOP_CLOCK_PAD_CELL ?= BUFx4_ASAP7_75t_L
-export TOP_CLOCK_PAD_PS ?= 20
-export TOP_CLOCK_BALANCE_REACH_UM ?= 80
-export TOP_CLOCK_BALANCE_WIRE_PS ?= 0.3
-export TOP_CLOCK_BALANCE_WINDOW_PS ?= 45.45
-export TOP_CLOCK_BALANCE_LEAF_MOVES ?= 0
-export TOP_CLOCK_BALANCE_MAX_LOADS ?= 6
+
+# Tree balance (flow/common/clock_balance.tcl). A slice pin counts as late as
+# the slice's latest register behind it, as our clock-tree script measured
+# the routed slice at SS and FF (270.1 and 161.2 ps). The pad delays are the
+# median of the pads of a trial on the placed top, late at SS and early at FF.
+export TOP_SLICE_LATENCY_PS ?= 270
+export TOP_SLICE_LATENCY_FAST_PS ?= 161
+export CLOCK_BALANCE_PORT = clk_core
+export CLOCK_BALANCE_OFFSETS = herse_slice $(TOP_SLICE_LATENCY_PS)
+export CLOCK_BALANCE_OFFSETS_FAST = herse_slice $(TOP_SLICE_LATENCY_FAST_PS)
+export CLOCK_BALANCE_PAD_CELL ?= BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_PAD_PS ?= 27
+export CLOCK_BALANCE_PAD_FAST_PS ?= 17
+export CLOCK_BALANCE_SERIES_UM ?= 20
+export CLOCK_BALANCE_GATE_CELL ?= ICGx5_ASAP7_75t_L
 
 # global and detailed routing, signals on M2 to M7 (config.mk)
 # Setup repair after global routing spent 15 minutes on the first 1,000 of
