@@ -24,7 +24,10 @@ utl::info FLW 951 [format "route_eco: routed slack setup %.1f ps, hold %.1f ps, 
   $setup $hold $slews $caps]
 report_check_types -max_slew -max_capacitance -violators
 
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+# Hold is repaired below SLICE_ECO_HOLD_TARGET_PS, not only below zero,
+# because the slice's hold inside the whole engine's flat timing reads a few
+# ps worse than alone, where the top's buffer drives its clock pin.
+if {$setup >= 0 && $hold >= $::env(SLICE_ECO_HOLD_TARGET_PS) && $slews == 0 && $caps == 0} {
   utl::info FLW 952 "route_eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
