@@ -467,6 +467,15 @@ current, so that is 2.4% at the power that is measured.
      - 2.4%
      - 16.8
 
+A hot spot is a place where the flat drop at 1.25 times virus power passes 80% of the 3% limit (2.4%), or where one
+level's own drop passes 80% of its share (0.5% in the slice, 1.9% at the top, both at 1.25 times). We keep the last
+20% back because the static analysis does not see everything. The SRAMs have only a typical model, the top's cells
+draw the power of the workload rather than of a virus run of their own, and the slice's virus run covers 16,724
+cycles. A hot spot is cleared at its cause (straps or vias at an SRAM's supply pins, the strap pitch over the MAC
+array, or a clock buffer or dense cluster moved out), and the change is judged by its before-and-after drop and by
+the M5 to M7 tracks that it takes from the buses at the slice's port edge and in the spine. ``make check-flat-ir``
+lists the hot spots of each rail, or the highest places where there is none.
+
 We estimate virus power at about 1.7 W/mm2, which is 340 mW over the block and 425 mW at 1.25 times. The SRAMs alone
 take 125.6 mW with an access every cycle (3.5 mW per 256x128, 2.2 mW per 256x64 and 6.0 mW per 256x256). A static IR
 run of the top mesh with slice current maps is made before the slice's M7 pins are fixed. The bump map is fixed, so

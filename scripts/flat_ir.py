@@ -664,9 +664,12 @@ def analyse_rail(args, work, note, rail, resistance, die, top_macros, slices, sl
     png = args.out / f"{rail}.png"
     write_png(png, image)
 
-    # Hot spots: pixels over 80% of the limit, or within 90% of the worst drop
-    # when nothing comes that near, grouped when they lie within 5 um.
-    threshold = min(0.8 * args.limit, 0.9 * worst)
+    # Hot spots are pixels over 80% of the limit (Herse-LSTM specification,
+    # Power grid and IR). With none, the places within 90% of the worst drop
+    # are listed as the highest. Either kind is grouped within 5 um.
+    hot_level = 0.8 * args.limit
+    kind = "hot spot" if pct * worst >= hot_level else "highest"
+    threshold = hot_level if kind == "hot spot" else 0.9 * worst
     hot = known & (pct * numpy.nan_to_num(grid) >= threshold)
     reach = max(1, int(5.0 * scale))
     padded = numpy.pad(hot, reach)
@@ -698,11 +701,13 @@ def analyse_rail(args, work, note, rail, resistance, die, top_macros, slices, sl
     spots.sort(reverse=True)
     for number, (value, sx, sy, size) in enumerate(spots[:10], 1):
         block = next((s["name"] for s in slices if s["box"][0] <= sx <= s["box"][2] and s["box"][1] <= sy <= s["box"][3]), "top")
-        rows.append([rail, f"hot spot {number}", f"{1e3 * value:.3f}", f"{pct * value:.3f}", f"{sx:.2f}", f"{sy:.2f}", block])
-        note(f"{rail} hot spot {number}: {1e3 * value:.2f} mV ({pct * value:.3f}%) at ({sx:.1f}, {sy:.1f}) in {block}, "
+        rows.append([rail, f"{kind} {number}", f"{1e3 * value:.3f}", f"{pct * value:.3f}", f"{sx:.2f}", f"{sy:.2f}", block])
+        note(f"{rail} {kind} {number}: {1e3 * value:.2f} mV ({pct * value:.3f}%) at ({sx:.1f}, {sy:.1f}) in {block}, "
              f"{size / scale ** 2:.1f} um2 over {threshold:.2f}%")
     if len(spots) > 10:
-        note(f"{rail}: {len(spots) - 10} more hot spots over {threshold:.2f}% in {rail}_map.csv")
+        note(f"{rail}: {len(spots) - 10} more places over {threshold:.2f}% in {rail}_map.csv")
+    if kind == "highest":
+        note(f"{rail}: no hot spot, nothing over {hot_level:.2f}%")
     note(f"{rail} map {png.name}: {width} x {height} px, {png.stat().st_size // 1024} kB, colour from 0 to {args.limit:g}%")
     return {"rows": rows, "worst": worst}
 

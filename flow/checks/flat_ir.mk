@@ -4,7 +4,7 @@ FLAT_IR ?= build/checks/flat_ir
 FLAT_IR_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 FLAT_IR_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
 FLAT_IR_SLICE_POWER ?= build/signoff/route.slice/power/instances.tsv
-FLAT_IR_TOP_POWER ?=
+FLAT_IR_TOP_POWER ?= build/signoff/route.top/power/instances.tsv
 FLAT_IR_ARGS ?=
 
 # typical Liberty for the estimate of the top's own cells, as the flow lists it
