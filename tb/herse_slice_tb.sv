@@ -681,6 +681,7 @@ module herse_slice_tb;
     int slots [$];
     bit fresh [$];
     logic [63:0] values [16];
+    int edge_passes [6][3];
     start_run(100_000 + 20 * PASS_CYCLES);
 
     // back-to-back writes and reads, each read right behind the write of its row
@@ -778,6 +779,46 @@ module herse_slice_tb;
     push_state(ST_READ_H, 8 * 9, 0, '0, 1, {32'd0, expected_h[25 * MODEL_FRAMES][31:0]}, "h of slot 9 after BIST");
     state_queue[state_queue.size() - 1].mask = 64'h0000_0000_FFFF_FFFF;
     wait_idle(2_000);
+
+    // Passes from the model vectors whose sum f * c + i * g + 2048 lies within 12 of a multiple of 4096, so that
+    // an error of a few units in one product changes c. Each entry is stream, frame and unit.
+    edge_passes[0] = '{2, 2, 51};
+    edge_passes[1] = '{7, 1, 48};
+    edge_passes[2] = '{24, 2, 17};
+    edge_passes[3] = '{6, 1, 11};
+    edge_passes[4] = '{13, 0, 37};
+    edge_passes[5] = '{2, 3, 55};
+    for (int i = loop_start; i < 6; i++) begin
+      pass_t pass;
+      longint done_before;
+      int entry;
+      int slot;
+      int unit;
+      int group;
+      entry = edge_passes[i][0] * MODEL_FRAMES + edge_passes[i][1];
+      unit = edge_passes[i][2];
+      group = unit - unit % 4;
+      slot = 16 + i;
+      set_activation(slot, edge_passes[i][0], edge_passes[i][1]);
+      if (edge_passes[i][1] > 0) begin
+        push_state(ST_WRITE_C, slot, group, expected_c[entry - 1][16 * group +: 64], 0, '0, "c write");
+      end
+      load_tile(unit, 1'(unit % 2), 0);
+      done_before = unit_done_pulses;
+      pass.unit = unit;
+      pass.slot = slot;
+      pass.unit_last = 1;
+      pass.fresh = edge_passes[i][1] == 0;
+      pass_queue.push_back(pass);
+      wait_unit_done(done_before + 1, 10 * PASS_CYCLES);
+      push_state(ST_READ_C, slot, group, '0, 1, 64'(expected_c[entry][16 * unit +: 16]) << (16 * (unit % 4)),
+                 $sformatf("c of unit %0d at a rounding step (model line %0d)", unit, entry));
+      state_queue[state_queue.size() - 1].mask = 64'hFFFF << (16 * (unit % 4));
+      push_state(ST_READ_H, 8 * slot + unit / 8, 0, '0, 1, 64'(expected_h[entry][8 * unit +: 8]) << (8 * (unit % 8)),
+                 $sformatf("h of unit %0d after a rounding step (model line %0d)", unit, entry));
+      state_queue[state_queue.size() - 1].mask = 64'hFF << (8 * (unit % 8));
+      wait_idle(2_000);
+    end
     finish_run();
   endtask
 
