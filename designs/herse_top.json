@@ -78,7 +78,8 @@
       "+test=traffic",
       "+test=reset_core",
       "+test=reset_noc",
-      "+test=bist"
+      "+test=bist",
+      "+test=queue"
     ]
   },
   "spec": "doc/interface.rst",

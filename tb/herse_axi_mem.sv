@@ -60,6 +60,8 @@ module herse_axi_mem
   logic [39:0] read_error_hi;
   int  read_error_skip;
   int  read_error_beats;
+  // and with read_error_completion, every read of a completion word inside [lo, hi)
+  bit  read_error_completion;
   logic [39:0] write_error_lo;
   logic [39:0] write_error_hi;
   int  write_error_skip;
@@ -185,6 +187,7 @@ module herse_axi_mem
     read_error_hi = '0;
     read_error_skip = 0;
     read_error_beats = 0;
+    read_error_completion = 0;
     write_error_lo = '0;
     write_error_hi = '0;
     write_error_skip = 0;
@@ -259,6 +262,10 @@ module herse_axi_mem
   endfunction
 
   function automatic bit take_read_error(input logic [39:0] address);
+    if (read_error_completion && address >= read_error_lo && address < read_error_hi
+        && address[10:0] == 11'(COMPLETION_OFFSET)) begin
+      return 1;
+    end
     if (read_error_beats > 0 && address >= read_error_lo && address < read_error_hi) begin
       if (read_error_skip > 0) begin
         read_error_skip--;

@@ -180,11 +180,13 @@ module herse_top_tb;
     int next_frame;
     int slot;
     int results;
+    logic [39:0] base;
   } stream_t;
 
   stream_t streams [MAX_STREAMS];
   bit      area_unchecked [MAX_STREAMS];
   int      checkpoint_seen [MAX_STREAMS];
+  realtime checkpoint_time [MAX_STREAMS][32];
   int      checkpoints_checked;
 
   typedef struct {
@@ -218,6 +220,7 @@ module herse_top_tb;
   int      current_timestep;
   int      results_this_timestep;
   int      last_result_slot;
+  realtime first_result_time [int];
   realtime last_status_time;
   realtime reset_release_time;
 
@@ -259,6 +262,8 @@ module herse_top_tb;
   logic          prev_hid_ready;
   logic [128:0]  prev_hid_payload;
   logic          prev_core_rst_n;
+  bit            hid_hold;
+  int            hid_hold_after;
 
   // ---------------------------------------------------------------------------------------------
   // clocks
@@ -414,6 +419,7 @@ module herse_top_tb;
     streams[id].next_frame = resumed ? resume_count : 0;
     streams[id].slot = slot;
     streams[id].results = 0;
+    streams[id].base = state_base_of(id);
     checkpoint_seen[id] = 0;
   endfunction
 
@@ -425,7 +431,7 @@ module herse_top_tb;
     int frame;
     frame = streams[id].next_frame;
     header = frame_header(id, eou, streams[id].park, streams[id].checkpoint, streams[id].resumed,
-                          streams[id].first_area[0], state_base_of(id), noise());
+                          streams[id].first_area[0], streams[id].base, noise());
     beats.push_back(header);
     for (int b = loop_start + 1; b <= 16; b++) begin
       beats.push_back(frame_beat(id, frame, b));
@@ -518,6 +524,10 @@ module herse_top_tb;
       end
       if (m_axis_hid_tvalid && m_axis_hid_tready) begin
         hid_packet.push_back(m_axis_hid_tdata);
+        if (hid_hold_after > 0 && hid_packet.size() == hid_hold_after && hid_packet[0][3:0] == HID_RESULT) begin
+          hid_hold = 1;
+          hid_hold_after = 0;
+        end
         if (m_axis_hid_tlast) begin
           handle_packet();
           hid_packet.delete();
@@ -532,7 +542,7 @@ module herse_top_tb;
     prev_hid_valid <= m_axis_hid_tvalid;
     prev_hid_ready <= m_axis_hid_tready;
     prev_hid_payload <= {m_axis_hid_tlast, m_axis_hid_tdata};
-    hid_ready <= !chance(hid_stall_pct);
+    hid_ready <= !hid_hold && !chance(hid_stall_pct);
   end
 
   assign m_axis_hid_tready = hid_ready;
@@ -589,6 +599,9 @@ module herse_top_tb;
     if (timestep != current_timestep) begin
       fail($sformatf("result of stream %0d carries timestep %0d during timestep %0d", id, timestep,
                      current_timestep));
+    end
+    if (results_this_timestep == 0) begin
+      first_result_time[timestep] = hid_header_time;
     end
     if (results_this_timestep > 0 && slot <= last_result_slot) begin
       fail($sformatf("result of slot %0d follows slot %0d in one timestep", slot, last_result_slot));
@@ -725,6 +738,37 @@ module herse_top_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  // memory requests across a core reset
+
+  // A core reset lets the NoC side finish the requests that it presents, but it takes no new one until the engine
+  // opens the feature stream again. The reset reaches the NoC side within four of its cycles.
+  int   core_reset_noc_cycles;
+  logic prev_noc_arvalid;
+  logic prev_noc_arready;
+  logic prev_noc_awvalid;
+  logic prev_noc_awready;
+
+  always @(posedge clk_noc) begin
+    if (!rst_core_n) begin
+      core_reset_noc_cycles++;
+    end else if (s_axis_feat_tready) begin
+      core_reset_noc_cycles = 0;
+    end
+    if (core_reset_noc_cycles > 4 && rst_noc_n) begin
+      if (m_axi_arvalid && !(prev_noc_arvalid && !prev_noc_arready)) begin
+        fail($sformatf("read of %h presented after a core reset, before the feature stream opened", m_axi_araddr));
+      end
+      if (m_axi_awvalid && !(prev_noc_awvalid && !prev_noc_awready)) begin
+        fail($sformatf("write to %h presented after a core reset, before the feature stream opened", m_axi_awaddr));
+      end
+    end
+    prev_noc_arvalid <= m_axi_arvalid && rst_noc_n;
+    prev_noc_arready <= m_axi_arready;
+    prev_noc_awvalid <= m_axi_awvalid && rst_noc_n;
+    prev_noc_awready <= m_axi_awready;
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // checkpoint areas
 
   function automatic int expected_area(input int id, input int count);
@@ -799,6 +843,7 @@ module herse_top_tb;
           end
           if (count < 32) begin
             checkpoint_seen[id] |= 1 << count;
+            checkpoint_time[id][count] = $realtime;
           end
         end
       end
@@ -1214,7 +1259,8 @@ module herse_top_tb;
 
   // 32 streams with checkpoints: the throughput figure, the power window, and a 33rd stream. Depending on how
   // fast the frames arrive, the first timestep runs all 32 streams or stream 0 alone, so the figure is taken from
-  // the first status packet that announces a full batch to the next.
+  // the first status packet that announces a full batch to the next. The second frame of every odd stream ends
+  // its utterance. It arrives while the timestep that runs the first is still going, and must not mark that one.
   task automatic run_workload();
     int full;
     longint timestep_cycles;
@@ -1226,6 +1272,8 @@ module herse_top_tb;
     longint window_cycles;
     int lanes;
     longint ideal_cycles;
+    realtime last_checkpoint;
+    longint trailing_cycles;
     start_run(DEFAULT_FRAME_WAIT, timestep_limit(32) + 100_000);
 
     for (int id = loop_start; id < 32; id++) begin
@@ -1235,7 +1283,9 @@ module herse_top_tb;
     void'(send_discarded_frame(32, 0, 0));
     for (int frame = loop_start + 1; frame < 3; frame++) begin
       for (int id = loop_start; id < 32; id++) begin
-        void'(send_next_frame(id, 0, 1, 1, id));
+        if (frame == 1 || id % 2 == 0) begin
+          void'(send_next_frame(id, frame == 1 && id % 2 == 1, 1, 1, id));
+        end
       end
     end
 
@@ -1250,10 +1300,17 @@ module herse_top_tb;
     end
     timestep_cycles = status_log[full + 1].cycle - status_log[full].cycle;
 
-    // the checkpoint of every stream for the measured timestep, then no further results are awaited
+    // The checkpoint of every stream for the measured timestep, then no further results are awaited. The last
+    // 16 beats of each slot become final with the last unit, and their spill must fit in one power window.
+    last_checkpoint = 0;
     for (int id = loop_start; id < 32; id++) begin
       wait_checkpoint(id, streams[id].results, 40_000);
+      if (checkpoint_time[id][streams[id].results] > last_checkpoint) begin
+        last_checkpoint = checkpoint_time[id][streams[id].results];
+      end
     end
+    trailing_cycles = longint'((last_checkpoint - first_result_time[full]) / realtime'(core_period_ps));
+    $display("FIGURE trailing_spill_cycles %0d", trailing_cycles);
     for (int i = expectations.size() - 1; i >= 0; i--) begin
       if (!expectations[i].done) begin
         expectations.delete(i);
@@ -1292,6 +1349,10 @@ module herse_top_tb;
     if (best_writes <= 0 || reads_in == 0) begin
       fail($sformatf("no window of %0d cycles holds both tile reads (%0d) and spill writes (%0d)", window_cycles,
                      reads_in, best_writes));
+    end
+    if (trailing_cycles > window_cycles) begin
+      fail($sformatf("the checkpoints of the measured timestep ended %0d cycles after its last unit, later than %0d",
+                     trailing_cycles, window_cycles));
     end
 
     // The lane count is the legal one (8 or 16) nearer the measured timestep, whose limit then scales with it.
@@ -1512,29 +1573,33 @@ module herse_top_tb;
       both_resets(skew, release_skew);
     end
 
-    // a core reset in each phase of a spill write: address held, data held, response held
+    // A core reset in each phase of a spill write: address held, data held, response held, and the address of a
+    // state beat held with the next beat waiting behind it, which must not be presented after the reset.
     seed_area(24, 1, 2);
-    for (int phase = loop_start; phase < 3; phase++) begin
+    for (int phase = loop_start; phase < 4; phase++) begin
       open_stream(24, 1, 0, 1, 1, 2, 0);
       mark = axi_count("aw");
       if (phase == 0) begin
         u_mem.aw_ready_pct = 0;
       end else if (phase == 1) begin
         u_mem.w_ready_pct = 0;
-      end else begin
+      end else if (phase == 2) begin
         u_mem.b_hold = 1;
       end
       void'(send_frame(24, 0, 0, 0, 0));
       begin
         longint start;
         start = core_cycle;
-        while (phase == 0 ? !m_axi_awvalid : axi_count("aw") <= mark) begin
+        while (phase == 0 ? !m_axi_awvalid : axi_count("aw") <= mark + (phase == 3 ? 1 : 0)) begin
           @(posedge clk_noc);
           if (core_cycle - start > 100_000) begin
             fail($sformatf("spill phase %0d: no spill write appeared", phase));
             end_run();
           end
         end
+      end
+      if (phase == 3) begin
+        u_mem.aw_ready_pct = 0;
       end
       wait_core_cycles(40 + phase * 30);
       core_reset(RESET_MIN_PS, DEFAULT_FRAME_WAIT);
@@ -1634,12 +1699,110 @@ module herse_top_tb;
     finish_run();
   endtask
 
+  // Three timesteps of stream 14, checkpointed in slot 14, with the completion word of its first checkpoint held
+  // on the write channel until the third timestep has started. The second checkpoint then waits behind the first
+  // and the third behind the second, and each must still carry its own count. Slots 0 to 13 go first to resumes
+  // whose completion words read with an error. Stream 44 resumes from the state base of 14 meanwhile, and its fill
+  // must wait for the held checkpoint.
+  task automatic run_queue();
+    int tag;
+    int last_done;
+    bit started;
+    logic [39:0] held;
+    longint start;
+    start_run(DEFAULT_FRAME_WAIT, 2 * timestep_limit(1) + 60_000);
+
+    // the read channel stops until stream 14 has taken slot 14
+    u_mem.ar_hold = 1;
+    u_mem.read_error_lo = state_base_of(30);
+    u_mem.read_error_hi = state_base_of(44);
+    u_mem.read_error_completion = 1;
+    for (int k = loop_start; k < 14; k++) begin
+      open_stream(30 + k, 0, 0, 1, 0, 1, k);
+      error_slot_of_base[base_key(30 + k)] = k;
+      void'(send_frame(30 + k, 0, 0, 0, k));
+    end
+    open_stream(14, 1, 0, 0, 0, 0, 14);
+    tag = send_frame(14, 0, 1, 1, 14);
+    void'(send_next_frame(14, 0, 1, 1, 14));
+    wait_accepted(tag, 2_000, "the first frame of stream 14");
+    u_mem.ar_hold = 0;
+    wait_statuses(1, 20_000);
+    check_status(0, 0, -1, 1);
+
+    // hold the completion word of the first checkpoint once its clear has gone out
+    held = area_base_of(14, 0) + 40'(COMPLETION_OFFSET);
+    start = core_cycle;
+    while (u_mem.last_aw_addr != held) begin
+      @(posedge clk_noc);
+      if (core_cycle - start > 20_000) begin
+        fail("the first checkpoint of stream 14 never cleared its completion word");
+        end_run();
+      end
+    end
+    u_mem.aw_hold_lo = held;
+    u_mem.aw_hold_hi = held + 40'd32;
+    wait_statuses(2, timestep_limit(1));
+    check_status(1, 1, -1, 1);
+    start = core_cycle;
+    while (!(m_axi_awvalid && m_axi_awaddr == held)) begin
+      @(posedge clk_noc);
+      if (core_cycle - start > 40_000) begin
+        fail("the completion word of the first checkpoint of stream 14 was never presented");
+        end_run();
+      end
+    end
+
+    open_stream(44, 0, 0, 1, 0, 1, -1);
+    streams[44].base = state_base_of(14);
+    void'(send_frame(44, 0, 0, 0, -1));
+    void'(send_next_frame(14, 1, 0, 0, 14));
+    wait_statuses(3, timestep_limit(1));
+    check_status(2, 2, -1, 1);
+    wait_core_cycles(200);
+    foreach (u_mem.ar_log_addr[i]) begin
+      if (u_mem.ar_log_addr[i][39:12] == base_key(14)) begin
+        fail("stream 44 was filled from the state base of 14 while a checkpoint of 14 was held");
+        break;
+      end
+    end
+
+    // release the completion word; the second checkpoint has count 2, and the third starts with its clear
+    u_mem.aw_hold_hi = '0;
+    wait_checkpoint(14, 1, 20_000);
+    wait_checkpoint(14, 2, 20_000);
+    last_done = -1;
+    foreach (u_mem.aw_log_addr[i]) begin
+      if (u_mem.aw_log_addr[i] == area_base_of(14, 1) + 40'(COMPLETION_OFFSET)) begin
+        last_done = i;
+      end
+    end
+    started = 0;
+    start = core_cycle;
+    while (!started && core_cycle - start < 2_000) begin
+      @(posedge clk_core);
+      for (int i = last_done + 1; i < u_mem.aw_log_addr.size(); i++) begin
+        if (u_mem.aw_log_addr[i] == held) begin
+          started = 1;
+        end
+      end
+    end
+    if (!started) begin
+      fail("the checkpoint of the third timestep of stream 14 did not start after the second ended");
+    end
+    wait_results_done(20_000);
+    finish_run();
+  endtask
+
   // BIST at rest, refused while busy, and after a prefetch; configuration refused while busy; a tile read error
   task automatic run_bist();
     longint mark;
+    longint bist_cycles;
+    int tag;
     start_run(DEFAULT_FRAME_WAIT, timestep_limit(1) + 200_000);
-    void'(send_bist(-1));
+    tag = send_bist(-1);
     wait_bist_results(1, 100_000, '0);
+    bist_cycles = longint'((bist_time_log[0] - tag_accept_time[tag]) / realtime'(core_period_ps));
 
     // A fault in one SRAM drops its own pass bit. Then every SRAM at once, so that each BIST engine sees a stuck
     // cell of either value, a coupling that only an ascending element finds, and couplings into the last row that
@@ -1679,13 +1842,34 @@ module herse_top_tb;
     wait_core_cycles(2_000);
     void'(send_config(512, FLAG_CONFIG_REFUSED));
     void'(send_bist(FLAG_BIST_REFUSED));
-    wait_results_done(timestep_limit(1));
+
+    // The result stream stops with the last two beats of the result of 28 still in the engine, which is idle
+    // once 28 has retired. The next BIST then ends while they wait, and its result must follow them.
+    hid_hold_after = 31;
+    begin
+      longint start;
+      start = core_cycle;
+      while (!hid_hold) begin
+        @(posedge clk_core);
+        if (core_cycle - start > timestep_limit(1)) begin
+          fail("no result packet of stream 28 to stop the result stream in");
+          end_run();
+        end
+      end
+    end
     wait_core_cycles(3_000);
     check_idle(4_000, "after the first stream retired");
 
     // a configuration and a BIST at rest both drop the tiles, so unit 0 must be fetched again
     void'(send_config(DEFAULT_FRAME_WAIT, -1));
-    void'(send_bist(-1));
+    tag = send_bist(-1);
+    wait_accepted(tag, 2_000, "a BIST start at rest");
+    wait_core_cycles(2 * bist_cycles);
+    if (bist_pass_log.size() != 8) begin
+      fail("a BIST result left while the result stream was stopped");
+    end
+    hid_hold = 0;
+    wait_results_done(20_000);
     wait_bist_results(9, 100_000, '0);
     mark = u_mem.ar_log_addr.size();
     open_stream(29, 0, 0, 0, 0, 0, 0);
@@ -1737,6 +1921,13 @@ module herse_top_tb;
     prev_hid_ready = 0;
     prev_hid_payload = '0;
     prev_core_rst_n = 0;
+    hid_hold = 0;
+    hid_hold_after = 0;
+    core_reset_noc_cycles = 0;
+    prev_noc_arvalid = 0;
+    prev_noc_arready = 0;
+    prev_noc_awvalid = 0;
+    prev_noc_awready = 0;
     statuses_since_reset = 0;
     current_timestep = -1;
     results_this_timestep = 0;
@@ -1755,6 +1946,7 @@ module herse_top_tb;
       streams[id].next_frame = 0;
       streams[id].slot = -1;
       streams[id].results = 0;
+      streams[id].base = state_base_of(id);
       area_unchecked[id] = 0;
       checkpoint_seen[id] = 0;
     end
@@ -1768,6 +1960,7 @@ module herse_top_tb;
       "reset_core": run_reset_core();
       "reset_noc": run_reset_noc();
       "bist": run_bist();
+      "queue": run_queue();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         end_run();
