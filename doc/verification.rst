@@ -59,8 +59,8 @@ checked again, so a torn checkpoint that looks valid fails.
 
 The memory model computes weights and biases from the test data, keeps written beats in a sparse store and honours
 the strobes. Its read and write latency, the readiness of each channel and the gaps between beats are set by the run,
-and it can hold the writes to one address range or answer chosen reads and writes with SLVERR. It fails the run on
-any of these:
+and it can hold the reads, the writes to one address range or the write responses, and answer chosen reads and
+writes, or every read of a completion word in a range, with SLVERR. It fails the run on any of these:
 
 - a handshake output of the master high while ``rst_noc_n`` is low;
 - a valid withdrawn or its payload changed before the handshake;
@@ -74,13 +74,15 @@ any of these:
 
 The engine's own readies may rise in the first cycle after either reset, and the bench offers the configuration
 packet on the feature stream throughout each core reset, so an access in the first cycle after each reset is
-always made.
+always made. A core reset lets the NoC side finish the requests that it presents but take no new one, so the bench
+also fails a read or write address that is first presented more than four ``clk_noc`` cycles after ``rst_core_n``
+falls and before ``s_axis_feat_tready`` is next high. The reset reaches the master within three of those cycles.
 
 Runs
 ----
 
 Card memory answers within 4 to 12 NoC cycles unless a run says otherwise. The cycle counts are ``clk_core`` cycles
-of the whole run, measured at 8 lanes, and the seconds are the run times that ``signoff run`` reported with four
+of the whole run, measured at 8 lanes, and the seconds are the run times that ``signoff run`` reported with three
 runs in parallel.
 
 The bench never reads ``LANES``. Every wait allows the slower legal count (a pass of 512 cycles at 8 lanes), with a
@@ -89,8 +91,8 @@ unit never shorter than the 4,096 cycles that we allow for its eight tiles over 
 (1.5 times 524,288), else 8. It fails when the timestep is more than 1% over 8,388,608 cycles divided by that lane
 count. It also prints ``FIGURE timestep_cycles_at_16_lanes``, the measured timestep scaled to 16 lanes.
 
-The cycle counts in the table are those of the runs on the RTL of 499c47b, and the times those of an earlier
-run on an idle machine.
+The cycle counts and times in the table are those of the bench check in top-mutants-1, on the RTL as frozen in
+ca736e0 with the bench of 6682f45.
 
 .. list-table:: Top-level runs
    :header-rows: 1
@@ -103,11 +105,15 @@ run on an idle machine.
      - review
    * - ``workload``
      - 32 checkpointed streams, their next two frames queued behind, and a 33rd first frame that must be discarded.
-       Prints ``FIGURE timestep_cycles`` between the first status packet that announces 32 slots and the next, the
-       lane count that it implies, and ``power_from_ns`` and ``power_to_ns`` around the 16,384 cycles with the most
-       spill writes, which must also hold tile reads. Every result and all 32 checkpoint areas are checked.
-     - 1,061,493
-     - 34.1
+       The second frame of every odd stream ends its utterance (so it has no third), and it arrives while the
+       timestep of the first still runs. Prints ``FIGURE timestep_cycles`` between the first status packet that
+       announces 32 slots and the next, the lane count that it implies, and ``power_from_ns`` and ``power_to_ns``
+       around the 16,384 cycles with the most spill writes, which must also hold tile reads. Every result and all 32
+       checkpoint areas are checked. The checkpoints of the measured timestep must end within one such window after
+       its first result packet, so that the window can hold the whole trailing spill. They end 11,297 cycles after
+       it, printed as ``FIGURE trailing_spill_cycles``.
+     - 1,062,116
+     - 33.1
      - S1, S3, S12
    * - ``traffic``
      - Ten streams over four timesteps. Two early frames of one stream wait ahead of another's. Two park spills are
@@ -118,42 +124,56 @@ run on an idle machine.
        resets hit the held spill at its clear, in its state beats and at its completion word, and the fill of a
        resumed stream. Framing errors (unknown type, missing and early ``tlast``), a spill write error, a resume of
        that stream (discarded), a fill of an invalid area and a fill read error are each reported.
-     - 635,981
-     - 20.2
+     - 636,259
+     - 21.3
      - S1, S3, S4, S6
    * - ``reset_core``
      - 24 core resets at minimum length, each placed after a chosen read address handshake or after R beat 1, 2, 3,
        5, 8, 31, 64, 65, 100, 126 to 131 or 200 of the timestep's reads, with the phase swept over 5 ns. Then 12
        resets of both domains together at random points, with skews of up to 3 ns on assertion and 4 ns on release.
-       Then a core reset while a spill write has its address held, its data held and its response held. A new
-       stream in slot 0 and a resumed, checkpointed stream in slot 1 then run a full timestep, and both end their
-       utterances. With write responses of 150 to 250 NoC cycles, the checkpointed stream resumes at once into
-       slot 0 from the checkpoint that slot 1 is still writing. Its fill must wait for that spill, and its next
-       timestep is checked.
-     - 306,705
-     - 11.2
+       Then a core reset while a spill write has its address held, its data held and its response held, and one
+       while the address of a state beat is held with the next beat waiting behind it, which must not be presented
+       once the held one has gone. A new stream in slot 0 and a resumed, checkpointed stream in slot 1 then run a
+       full timestep, and both end their utterances. With write responses of 150 to 250 NoC cycles, the
+       checkpointed stream resumes at once into slot 0 from the checkpoint that slot 1 is still writing. Its fill
+       must wait for that spill, and its next timestep is checked.
+     - 342,465
+     - 11.0
      - S5, S6, S7, S8
    * - ``reset_noc``
      - A checkpointed timestep against card memory with 20 to 300 NoC cycles of read latency and gaps on every
        channel, with the result stream stalled 40% of the time. About 45 NoC resets at minimum length land after a
        chosen handshake on each of the five channels, with the phase swept over 5 ns. The run fails if a channel was
        never hit.
-     - 192,649
-     - 4.9
+     - 190,640
+     - 6.1
      - S2, S6, S7, S8
    * - ``bist``
      - BIST at rest with all 36 pass bits, then seven BIST runs with a planted fault and the result stream stalled
        half the time (see `SRAM faults`_). Then a configuration and a BIST start refused while busy, a tile read
        error, the idle engine (no status, no reads), and a configuration and BIST after the prefetch of the next
-       unit 0. The next timestep must fetch unit 0 of every slice again and compute right.
-     - 367,155
-     - 11.7
+       unit 0. The result stream stops with the last two beats of the result packet still in the engine until
+       twice the length of a BIST has passed, and the BIST result must follow them. The next timestep must fetch
+       unit 0 of every slice again and compute right.
+     - 377,535
+     - 16.2
      - none
+   * - ``queue``
+     - Stream 14, checkpointed in slot 14, over three timesteps. The completion word of its first checkpoint is held
+       on the write channel from the second timestep until the third has started, so the second checkpoint waits
+       behind the first and the third behind the second, and each must carry its own count. Slots 0 to 13 go
+       first to resumes whose completion words read with an error, reported as slot errors. Stream 44 resumes from
+       the state base of 14 meanwhile, and its fill must not read while the checkpoint is held. The run ends once
+       the third checkpoint has started with its clear.
+     - 286,485
+     - 9.9
+     - S6
 
-The five runs come to 2.55 million cycles and about 80 s. Two thirds of that is fixed: the ``workload`` timestep, and
-the eight timesteps of one to six streams in the other runs, each at least 64 units of about 2,100 cycles of tile
-loading whatever the lane count. The ``bist`` and ``reset_core`` runs grew for the fault and resume cases above. We
-found no cycles to remove from the other runs without losing a case that they alone cover. At 8 lanes the RTL
+The six runs come to 2.90 million cycles and 98 s. Most of that is fixed: the ``workload`` timestep, and the
+timesteps of one to six streams in the other runs, each at least 64 units of about 2,100 cycles of tile loading
+whatever the lane count. The ``bist`` and ``reset_core`` runs grew for the fault and resume cases above, and the
+``queue`` run needs two whole timesteps of one stream before its third starts. We found no cycles to remove from
+the other runs without losing a case that they alone cover. At 8 lanes the RTL
 simulates at about 49,000 ``clk_core`` cycles a second in Verilator on one thread on an idle machine (the
 ``workload`` run alone took 21.7 s) and at about 30,000 with four runs in parallel.
 
@@ -201,30 +221,34 @@ to 63, so every c and h that the slice writes can be read back and compared with
      - Two timesteps of 64 units. Fresh passes of two slots, then a pass carrying c from the slice's own state, a pass
        with c written through the state port, and a fresh pass over a slot holding junk. State reads and writes of
        other slots run alongside the passes.
-     - 165,154
+     - 165,160
    * - ``state_bist``
      - Reads right behind writes with four outstanding, ``cfg_clear``, BIST with its four pass bits, 20 BIST runs
        with a planted fault (five faults in each SRAM), a reset in the middle of passes and state traffic, and
-       passes after it checked against the model.
-     - 60,765
+       passes after it checked against the model. Then six passes from the model vectors whose sum
+       ``f * c + i * g + 2048`` lies within 12 of a multiple of 4096, so that a product a few units off changes
+       ``c'``.
+     - 65,844
    * - ``virus``
      - 32 units of one pass each with random weights, biases, shifts and activations, the idle buffer refilled during
        every pass and state requests on every free cycle. It prints ``power_from_ns`` and ``power_to_ns`` for the
        power of the slice.
-     - 16,724
+     - 16,727
 
 The slice bench drives noise on the pass command (``act_unit``, ``act_slot``, ``act_unit_last``, ``act_fresh``) in
 every cycle without ``act_first``, and on every data input without its valid. Through each reset every input carries
 noise, with ``cfg_clear`` and ``cfg_bist_start`` held high, and the inputs fall idle one cycle before release. From
 the third reset edge no output may be active, and ``cfg_bist_done`` must never rise without a BIST start. Waits in the
 slice bench are set from ``PASS_CYCLES``, which the slice bench takes from ``herse_pkg`` since its ports are sized by
-it. The three slice runs take about 1.3 s.
+it. The three slice runs take under a second together, and their cycle counts are those of slice-mutants-1.
 
 Coverage and mutants
 --------------------
 
-``signoff run`` with the default mutant seed gives these figures on the RTL with 8 lanes. Coverage counts each
-module once over all its instances.
+``signoff run --only lock,design,bench,coverage,mutants`` with the default mutant seed and three threads gives these
+figures on the RTL with 8 lanes, as frozen in ca736e0. The slice's come from slice-mutants-1 (bench of 3007d45)
+and the top's from top-mutants-1 (bench of 6682f45). Coverage counts each module once over all its instances. At the
+top the mutant check took 1,649 s and coverage 209 s.
 
 .. list-table::
    :header-rows: 1
@@ -235,15 +259,15 @@ module once over all its instances.
      - mutants (all)
      - mutants (control)
    * - ``herse_slice``
-     - 98.7% (453 of 459)
-     - 97.9% (236 of 241)
+     - 98.7% (458 of 464)
+     - 98.0% (239 of 244)
      - 29 of 30
      - 19 of 20
    * - ``herse_top``
-     - 97.8% (1,917 of 1,961)
-     - 96.2% (845 of 878)
-     - 26 of 30
-     - 17 of 20
+     - 97.8% (1,961 of 2,006)
+     - 96.5% (866 of 897)
+     - 29 of 30
+     - 20 of 20
 
 These survivors remain. The mutant numbers are those of the draw, which moves when the RTL is edited.
 
@@ -255,52 +279,77 @@ These survivors remain. The mutant numbers are those of the draw, which moves wh
      - mutant
      - why it survives
    * - slice
-     - clock gate test pin inverted on a weight-buffer SRAM clock
+     - clock gate test pin inverted on a weight-buffer SRAM clock (10)
      - The gate then stays open, so the macro sees clock edges with its chip enable low. A macro ignores such an
        edge, so nothing changes at a port or in the SRAM contents, only the clock power. We know of no functional
        test that can see it. A scan shift simulation, with ``test_mode`` high, would show it, since the gate then closes.
    * - slice
-     - ``state == DRAIN`` stuck at 0 in the BIST select of weight buffer 1
+     - ``state == DRAIN`` stuck at 0 in the BIST select of weight buffer 1 (94)
      - The select falls one cycle early, after the last read of the test. Only a functional access to that SRAM in
        the drain cycle would pass, and the top never makes one, because BIST is accepted only when idle and the
        feature stream is held while it runs. The slice pages give no outcome for such an access, so no test checks
        it.
    * - top
-     - address bit 4 inverted on the functional path of one hidden-state SRAM
+     - address bit 4 inverted on the functional path of one hidden-state SRAM (30)
      - Every functional access moves to the same other row, so reads still return what was written. BIST takes its
        own path, and the contents after BIST are undefined, so no port can show the permutation.
-   * - top
-     - ``job_start`` of slot 14 inverted for the checkpoint queue
-     - The second queue place of a slot fills only when its checkpoint of timestep t-1 still waits for write
-       responses at the start of t+1. That needs a checkpointed stream in slot 14 over three timesteps with a
-       stalled write channel. Our only full batch is the ``workload`` timestep, and another costs 1.05 million
-       cycles.
-   * - top
-     - ``look_hit`` stuck at 0 in the fill state of the state mover
-     - The fill never found a spill to the same state base. A stream's own resume is held until its old slot is
-       free, which is after its last spill response, so only two streams that give the same ``state_base`` reach
-       it. The bench gives every stream its own base. A run with a shared base is still to be written.
-   * - top
-     - owner check of the state mover's reader (``!sa_owner_fill``) stuck at 0
-     - No run has been found that shows it. A fill and checkpoint reads on one slice at the same time are the
-       likely case.
-   * - top
-     - ``ts_start && ts_batch[q]`` inverted for ``ran_eou`` in the stream table
-     - Not yet explained from the ports. A stream that sits out a timestep and then ends its utterance on its
-       late frame (``traffic``) does not show it.
-   * - top
-     - the value after ``if (result_ready)`` stuck at 0 in the top BIST result
-     - Not yet explained. Its other arm is never reached either, although the result stream stalls half the time
-       during the BIST runs, so the top appears to take the BIST result without waiting.
-   * - top
-     - ``run`` stuck at 1 where the AXI4 master takes write requests
-     - Not yet explained. The ``reset_core`` and ``reset_noc`` runs reset each domain at every stage of a spill
-       write, and none of them shows it.
+
+The survivors of the earlier draws (slice-signoff-3 at the slice, top-signoff-11 at the top) each have a test now.
+We made each mutation by hand in a copy of the RTL outside the repository, ran the named run on that copy and on
+the RTL, and kept the test once it failed on the copy and passed on the RTL. The draws of slice-mutants-1 and
+top-mutants-1 then caught each one with the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - mutant
+     - hand-made copy
+     - run
+     - outcome on the copy (every run passes on the RTL)
+   * - slice: ``partial_low[1]`` inverted in the gate unit's two-step multiply (17)
+     - ``partial_low ^ 23'd2`` in the sum that forms ``product``
+     - ``state_bist``
+     - ``c`` of units 51, 48 and 17 differs from the model in the passes at a rounding step. A term two units off
+       changes ``c'`` only when the sum lies that close to a step, which no pass that the bench checked before did.
+   * - top: ``look_hit`` stuck at 0 in the fill state of the state mover (91)
+     - the look ends at ``look_count == 31`` whether or not the slot under the scan is a hit
+     - ``queue``
+     - ``fill read of 030000e000 while a spill write to it is presented``, and status 2 reports a fill error that the
+       bench did not cause. The fill of stream 44 no longer waits for the held checkpoint of stream 14, which has
+       the same state base.
+   * - top: ``job_start[14]`` inverted for ``queued_next`` (7)
+     - for slot 14 only, ``queued_next`` is cleared whenever ``job_start`` is low and set only with ``job_start``,
+       ``walk_hit`` and ``queued`` together
+     - ``queue``
+     - ``stream 14 wrote count 3 to area 1``. The third checkpoint is lost, so the second is written with the count
+       of the third.
+   * - top: owner check ``!sa_owner_fill && sa_slice == reader_slice`` stuck at 0 in ``reader_ok`` (94)
+     - the reader issues only when port B has no request outstanding
+     - ``workload``
+     - The checkpoints of the measured timestep end 23,951 cycles after its first result packet, over the 16,384 of
+       a power window (11,297 on the RTL). Data and order stay right, because the reader then waits for each
+       answer before its next request. Only its rate falls, which the power virus needs at full speed.
+   * - top: ``ts_start && ts_batch[q]`` inverted for ``ran_eou`` of slot 29 (103)
+     - for slot 29 only, ``ran_eou`` follows ``frame_eou`` in every cycle but the ``ts_start`` of its batch
+     - ``workload``
+     - ``result of stream 29 frame 0 has eou 1``, and the next status has a batch of 31. The second frame of stream
+       29 ends its utterance and arrives while its first still runs.
+   * - top: the value after ``if (result_ready)`` stuck at 0 in the top BIST result (16)
+     - ``result_valid`` cleared in every cycle of ``REPORT``
+     - ``bist``
+     - ``timed out waiting for BIST result 9``. The result is dropped when the result stream cannot take it at once,
+       and the engine stays busy.
+   * - top: ``run`` stuck at 1 where the AXI4 master takes write requests (24)
+     - ``wr_req_pop`` without ``run``
+     - ``reset_core``
+     - ``write to 0300018100 presented after a core reset, before the feature stream opened``. The master takes
+       the state beat that waited in the crossing FIFO behind the held one.
 
 Top lines that no run reaches are listed by ``signoff`` in ``coverage/uncovered.txt``. Among them, the idle status
 packet after a refused configuration or BIST start (batch former) is reachable: a parked stream retires with its
-spill held, and a configuration arrives. The interface page does not give the timestep number and batch size of that
-packet, so the bench does not run the case yet. The ``test_mode`` arms of the reset synchronizers need scan mode, and
+spill held, and a configuration arrives. The interface page gives that packet's timestep number and batch field, but
+the bench does not run the case yet. The ``test_mode`` arms of the reset synchronizers need scan mode, and
 the ``default`` arms of the state machines need state codes that no input leads to.
 
 Gate-level runs
