@@ -91,8 +91,8 @@ unit never shorter than the 4,096 cycles that we allow for its eight tiles over 
 (1.5 times 524,288), else 8. It fails when the timestep is more than 1% over 8,388,608 cycles divided by that lane
 count. It also prints ``FIGURE timestep_cycles_at_16_lanes``, the measured timestep scaled to 16 lanes.
 
-The cycle counts and times in the table are those of the bench check in top-mutants-1, on the RTL as frozen in
-ca736e0 with the bench of 6682f45.
+The cycle counts and times in the table are those of the bench check in top-mutants-2, on the RTL as frozen in
+ca736e0 with the bench of 05e098e, while other jobs kept the machine at a load of about 11.
 
 .. list-table:: Top-level runs
    :header-rows: 1
@@ -113,7 +113,7 @@ ca736e0 with the bench of 6682f45.
        its first result packet, so that the window can hold the whole trailing spill. They end 11,297 cycles after
        it, printed as ``FIGURE trailing_spill_cycles``.
      - 1,062,116
-     - 33.1
+     - 38.2
      - S1, S3, S12
    * - ``traffic``
      - Ten streams over four timesteps. Two early frames of one stream wait ahead of another's. Two park spills are
@@ -125,20 +125,21 @@ ca736e0 with the bench of 6682f45.
        resumed stream. Framing errors (unknown type, missing and early ``tlast``), a spill write error, a resume of
        that stream (discarded), a fill of an invalid area and a fill read error are each reported.
      - 636,259
-     - 21.3
+     - 28.0
      - S1, S3, S4, S6
    * - ``reset_core``
      - 24 core resets at minimum length, each placed after a chosen read address handshake or after R beat 1, 2, 3,
-       5, 8, 31, 64, 65, 100, 126 to 131 or 200 of the timestep's reads, with the phase swept over 5 ns. Then 12
-       resets of both domains together at random points, with skews of up to 3 ns on assertion and 4 ns on release.
+       5, 8, 31, 64, 65, 100, 126 to 131 or 200 of the timestep's reads, with the phase swept over 5 ns. The first
+       comes while a read address is held and two more reads wait behind it. Then 12 resets of both domains
+       together at random points, with skews of up to 3 ns on assertion and 4 ns on release.
        Then a core reset while a spill write has its address held, its data held and its response held, and one
        while the address of a state beat is held with the next beat waiting behind it, which must not be presented
        once the held one has gone. A new stream in slot 0 and a resumed, checkpointed stream in slot 1 then run a
        full timestep, and both end their utterances. With write responses of 150 to 250 NoC cycles, the
        checkpointed stream resumes at once into slot 0 from the checkpoint that slot 1 is still writing. Its fill
        must wait for that spill, and its next timestep is checked.
-     - 342,465
-     - 11.0
+     - 342,131
+     - 10.1
      - S5, S6, S7, S8
    * - ``reset_noc``
      - A checkpointed timestep against card memory with 20 to 300 NoC cycles of read latency and gaps on every
@@ -156,7 +157,7 @@ ca736e0 with the bench of 6682f45.
        twice the length of a BIST has passed, and the BIST result must follow them. The next timestep must fetch
        unit 0 of every slice again and compute right.
      - 377,535
-     - 16.2
+     - 17.6
      - none
    * - ``queue``
      - Stream 14, checkpointed in slot 14, over three timesteps. The completion word of its first checkpoint is held
@@ -166,14 +167,14 @@ ca736e0 with the bench of 6682f45.
        the state base of 14 meanwhile, and its fill must not read while the checkpoint is held. The run ends once
        the third checkpoint has started with its clear.
      - 286,485
-     - 9.9
+     - 11.3
      - S6
 
-The six runs come to 2.90 million cycles and 98 s. Most of that is fixed: the ``workload`` timestep, and the
+The six runs come to 2.90 million cycles and 111 s. Most of that is fixed: the ``workload`` timestep, and the
 timesteps of one to six streams in the other runs, each at least 64 units of about 2,100 cycles of tile loading
-whatever the lane count. The ``bist`` and ``reset_core`` runs grew for the fault and resume cases above, and the
-``queue`` run needs two whole timesteps of one stream before its third starts. We found no cycles to remove from
-the other runs without losing a case that they alone cover. At 8 lanes the RTL
+whatever the lane count. The ``bist`` and ``reset_core`` runs grew for the fault, resume, stopped result stream and
+held write cases above, and the ``queue`` run needs two whole timesteps of one stream before its third starts. We
+found no cycles to remove from the other runs without losing a case that they alone cover. At 8 lanes the RTL
 simulates at about 49,000 ``clk_core`` cycles a second in Verilator on one thread on an idle machine (the
 ``workload`` run alone took 21.7 s) and at about 30,000 with four runs in parallel.
 
@@ -247,8 +248,8 @@ Coverage and mutants
 
 ``signoff run --only lock,design,bench,coverage,mutants`` with the default mutant seed and three threads gives these
 figures on the RTL with 8 lanes, as frozen in ca736e0. The slice's come from slice-mutants-1 (bench of 3007d45)
-and the top's from top-mutants-1 (bench of 6682f45). Coverage counts each module once over all its instances. At the
-top the mutant check took 1,649 s and coverage 209 s.
+and the top's from top-mutants-2 (bench of 05e098e). Coverage counts each module once over all its instances. At the
+top the mutant check took 1,672 s and coverage 179 s.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,7 @@ These survivors remain. The mutant numbers are those of the draw, which moves wh
 The survivors of the earlier draws (slice-signoff-3 at the slice, top-signoff-11 at the top) each have a test now.
 We made each mutation by hand in a copy of the RTL outside the repository, ran the named run on that copy and on
 the RTL, and kept the test once it failed on the copy and passed on the RTL. The draws of slice-mutants-1 and
-top-mutants-1 then caught each one with the same run.
+top-mutants-2 then caught each one with the same run.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +346,11 @@ top-mutants-1 then caught each one with the same run.
      - ``reset_core``
      - ``write to 0300018100 presented after a core reset, before the feature stream opened``. The master takes
        the state beat that waited in the crossing FIFO behind the held one.
+
+Two of the new checks have no survivor behind them, so we made a copy for each as well. With ``rd_req_pop`` taken
+without ``run`` in the AXI4 master, ``reset_core`` fails on ``read of 0100001000 presented after a core reset``.
+With the state mover holding back the clear of the third checkpoint of slot 14, ``queue`` fails on ``the
+checkpoint of the third timestep of stream 14 did not start after the second ended``.
 
 Top lines that no run reaches are listed by ``signoff`` in ``coverage/uncovered.txt``. Among them, the idle status
 packet after a refused configuration or BIST start (batch former) is reachable: a parked stream retires with its
