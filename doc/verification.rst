@@ -246,9 +246,9 @@ it. The three slice runs take under a second together, and their cycle counts ar
 Coverage and mutants
 --------------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` with the default mutant seed and three threads gives these
-figures on the RTL with 8 lanes, as frozen in ca736e0. The slice's come from slice-mutants-1 (bench of 3007d45)
-and the top's from top-mutants-2 (bench of 05e098e). Coverage counts each module once over all its instances. At the
+``signoff run --only lock,design,bench,coverage,mutants`` with the default mutant seed gives these figures on the
+RTL with 8 lanes, as frozen in ca736e0. The slice's come from slice-mutants-1 (bench of 3007d45, two threads) and
+the top's from top-mutants-2 (bench of 05e098e, three threads). Coverage counts each module once over all its instances. At the
 top the mutant check took 1,672 s and coverage 179 s.
 
 .. list-table::
