@@ -24,7 +24,8 @@ SLICE_REPORTS = $(SLICE)/reports/asap7/herse_slice/base
 SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py herse_slice 2>/dev/null)
 SLICE_FLOW = flow/common/platform.mk flow/herse_slice/config.mk flow/herse_slice/func.sdc flow/rtl_files.py
 
-.PHONY: synth-slice floorplan-slice gp-slice place-slice abstract-slice
+.PHONY: synth-slice floorplan-slice global-place-slice gp-slice detail-place-slice gate-place-slice \
+	report-place-slice place-slice abstract-slice
 
 synth-slice:
 	@test -n "$(SLICE_RTL)" || { echo "synth-slice: no herse_slice under rtl/"; exit 1; }
@@ -42,23 +43,33 @@ floorplan-slice: synth-slice
 	  -- $(call orfs,herse_slice,do-floorplan)
 
 # CI stops here: global placement, then the flow gate on its database
-gp-slice: floorplan-slice
+global-place-slice: floorplan-slice
 	$(stage) --name slice-global-place --stamp $(SLICE)/gp.stamp --after $(SLICE)/floorplan.stamp \
 	  --inputs flow/herse_slice/place.mk flow/common/scan_stitch.tcl flow/common/scan.tcl \
 	  --outputs $(SLICE_RESULTS)/3_3_place_gp.odb --log $(SLICE)/gp.log \
 	  -- $(call orfs,herse_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+gp-slice: global-place-slice
 	$(call gate,herse_slice,3_3_place_gp,gp)
 
-place-slice: gp-slice
+# The gates and the report read the database and write their own files, so
+# with make -j they run beside the next stage.
+detail-place-slice: global-place-slice
 	$(stage) --name slice-detail-place --stamp $(SLICE)/dp.stamp --after $(SLICE)/gp.stamp \
 	  --inputs flow/herse_slice/place.mk flow/common/place_repair.tcl flow/common/post_place.tcl \
 	  --outputs $(SLICE_RESULTS)/3_place.odb --log $(SLICE)/dp.log \
 	  -- $(call orfs,herse_slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+gate-place-slice: detail-place-slice
 	$(call gate,herse_slice,3_place,dp)
+
+report-place-slice: detail-place-slice
 	$(call report,herse_slice,3_place,dp)
 
+place-slice: gp-slice gate-place-slice report-place-slice
+
 # timing views and LEF of the placed slice, one corner a session
-abstract-slice: place-slice
+abstract-slice: detail-place-slice
 	$(stage) --name slice-abstract-slow --stamp $(SLICE)/abstract_slow.stamp --after $(SLICE)/dp.stamp \
 	  --inputs flow/common/abstract.tcl \
 	  --outputs $(SLICE_RESULTS)/herse_slice_slow.lib --log $(SLICE)/abstract_slow.log \
@@ -103,7 +114,7 @@ TOP_FLOW = flow/common/platform.mk flow/herse_top/config.mk flow/herse_top/synth
 # The netlist needs only the slice's pins, so synthesis reads the placed
 # slice's abstract and CI gets the top's netlist without routing the slice.
 # The top's database is built from the routed slice's views.
-synth-top: abstract-slice
+synth-top: abstract-slice place-slice
 	@test -n "$(TOP_RTL)" || { echo "synth-top: no herse_top under rtl/"; exit 1; }
 	$(stage) --name top-synth --stamp $(TOP)/synth.stamp --after $(SLICE)/abstract_fast.stamp \
 	  --inputs $(TOP_RTL) $(TOP_FLOW) $(SLICE_RESULTS)/herse_slice.lef $(SLICE_RESULTS)/herse_slice_slow.lib \
@@ -186,16 +197,30 @@ report = $(stage) --name $(1)-report-$(2) --stamp build/flow/$(1)/report_$(2).st
 
 .PHONY: check-floorplan ci
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level herse_slice
+	$(PYTHON) scripts/check_floorplan.py --level herse_slice $(if $(FLOORPLAN_ODB),--odb $(FLOORPLAN_ODB))
 	if [ -f $(TOP_RESULTS)/3_3_place_gp.odb ]; then $(PYTHON) scripts/check_floorplan.py --level herse_top; \
 	else echo "check-floorplan: herse_top not placed yet, slice only"; fi
 
 # CI: model, vectors, benches with coverage and mutants, the slice through
 # global placement with its gate, the floorplan check, and the early sign-off
-# run of each level (the top on its synthesized netlist)
-ci: test-model check-vectors ci-signoff-slice ci-signoff-top gp-slice check-floorplan ci-early-slice ci-early-top
+# run of each level (the top on its synthesized netlist).
+#
+# The top's signoff run, its mutants above all, takes most of the time. It
+# starts first and keeps all but two of NUM_CORES, while everything else runs
+# beside it in two slots of one thread each, the slice's flow first.
+CI_TOP_JOBS = $(shell echo $$(( $(NUM_CORES) > 3 ? $(NUM_CORES) - 2 : 1 )))
 
-.PHONY: check-vectors ci-signoff-slice ci-signoff-top ci-early-slice ci-early-top
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-parts NUM_CORES=1 TOP_SIGNOFF_JOBS=$(CI_TOP_JOBS)
+
+.PHONY: ci-parts ci-check-floorplan check-vectors ci-signoff-slice ci-signoff-top ci-early-slice ci-early-top
+ci-parts: ci-signoff-top ci-early-top ci-early-slice ci-check-floorplan ci-signoff-slice test-model check-vectors
+
+# the check reads the newest placed database unless told, and in CI the
+# detailed placement may already be written beside it
+ci-check-floorplan: gp-slice
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
+
 check-vectors:
 	rm -rf build/vectors && mkdir -p build/vectors
 	$(PYTHON) model/gen_vectors.py --out build/vectors
@@ -204,8 +229,9 @@ check-vectors:
 ci-signoff-slice:
 	signoff run signoff/herse_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci.herse_slice
 
+TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
 ci-signoff-top:
-	signoff run signoff/herse_top.toml -D slice=$(SLICE_RESULTS) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci.herse_top
+	signoff run signoff/herse_top.toml -D slice=$(SLICE_RESULTS) --only lock,design,bench,mutants -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ci.herse_top
 
 ci-early-slice: gp-slice
 	signoff run signoff/herse_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
