@@ -207,14 +207,17 @@ check-floorplan:
 #
 # The top's signoff run, its mutants above all, takes most of the time. It
 # starts first and keeps all but two of NUM_CORES, while everything else runs
-# beside it in two slots of one thread each, the slice's flow first.
+# beside it in two slots of one thread each, the slice's flow first. The top's
+# early run comes last and takes both of those threads.
 CI_TOP_JOBS = $(shell echo $$(( $(NUM_CORES) > 3 ? $(NUM_CORES) - 2 : 1 )))
 
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-parts NUM_CORES=1 TOP_SIGNOFF_JOBS=$(CI_TOP_JOBS)
+	$(MAKE) --no-print-directory -j 3 --keep-going --output-sync=target ci-parts NUM_CORES=1 \
+	  TOP_SIGNOFF_JOBS=$(CI_TOP_JOBS) EARLY_TOP_JOBS=2
 
 .PHONY: ci-parts ci-check-floorplan check-vectors ci-signoff-slice ci-signoff-top ci-early-slice ci-early-top
-ci-parts: ci-signoff-top ci-early-top ci-early-slice ci-check-floorplan ci-signoff-slice test-model check-vectors
+ci-parts: ci-signoff-top ci-early-top
+CI_SIDE = ci-early-slice ci-check-floorplan ci-signoff-slice test-model check-vectors
 
 # the check reads the newest placed database unless told, and in CI the
 # detailed placement may already be written beside it
@@ -236,8 +239,9 @@ ci-signoff-top:
 ci-early-slice: gp-slice
 	signoff run signoff/herse_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 
-ci-early-top: synth-top
-	signoff run signoff/herse_top.toml -D slice=$(SLICE_RESULTS) --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES)
+EARLY_TOP_JOBS ?= $(NUM_CORES)
+ci-early-top: synth-top $(if $(filter ci-parts,$(MAKECMDGOALS)),$(CI_SIDE))
+	signoff run signoff/herse_top.toml -D slice=$(SLICE_RESULTS) --early $(TOP_RESULTS)/1_2_yosys.v -j $(EARLY_TOP_JOBS)
 
 # clock tree, routing and hand-off views
 include flow/route.mk
