@@ -42,7 +42,7 @@ floorplan-slice: synth-slice
 	  --outputs $(SLICE_RESULTS)/2_floorplan.odb --log $(SLICE)/floorplan.log \
 	  -- $(call orfs,herse_slice,do-floorplan)
 
-# CI stops here: global placement, then the flow gate on its database
+# global placement, and the flow gate on its database (gp-slice)
 global-place-slice: floorplan-slice
 	$(stage) --name slice-global-place --stamp $(SLICE)/gp.stamp --after $(SLICE)/floorplan.stamp \
 	  --inputs flow/herse_slice/place.mk flow/common/scan_stitch.tcl flow/common/scan.tcl \

@@ -801,6 +801,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 42,934 (size check)
      - 
      - `top_route10.rst`_
+   * - ci-rehearsal-2
+     - both levels
+     - ``make ci`` from a fresh clone at NUM_CORES=8, its parts side by side (eb662ef): 1,077 s, every check as before (1,849 s in sequence)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_time.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -842,3 +853,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route8.rst: top_route8.rst
 .. _top_route9.rst: top_route9.rst
 .. _top_route10.rst: top_route10.rst
+.. _ci_time.rst: ci_time.rst
