@@ -1,44 +1,45 @@
 CI time: the parts of make ci side by side
 ==========================================
 
-CI runs ``make ci`` from ``.ci/run`` at ``NUM_CORES=8``. Until eb662ef its parts
-ran one after the other, and the rehearsal of session 15 took 1,849 s. We
+CI runs ``make ci`` from ``.ci/run`` at ``NUM_CORES=8``. Up to 97817e3 its
+parts ran one after the other, and the rehearsal of session 15 took 1,849 s. We
 timed each part alone from a fresh clone of 97817e3 at three threads (the
 "before" column below). The top's signoff run takes 1,866 of the 3,124 s, and
 its mutants take nearly all of that: 5,393 s of CPU at ``-j 3``. Each of the 50
 mutants first gets a proof attempt (about 30 s by the times of its logs), then
-runs the bench until a run fails. Fifteen of them reach the workload (1.05 million cycles), and the seven
-survivors run all five runs. Nothing of this can be set from the project
-without changing the bench or the test list. The slice's flow, from synthesis
-to the top's early run, is the other long chain, 984 s at three threads, and
-nearly all of it runs on one thread.
+runs the bench until a run fails. Fifteen of them reach the workload (1.05
+million cycles), and the seven survivors run all five runs. Nothing of this can
+be set from the project without changing the bench or the test list. The
+slice's flow, from synthesis to the top's early run, is the other long chain,
+984 s at three threads, and nearly all of it runs on one thread.
 
 So ``make ci`` now starts a parallel make (``-j 3``) with the top's signoff run
-first, at ``NUM_CORES - 2`` jobs. Everything else runs beside it in two slots of
-one thread each, which keeps the whole run at ``NUM_CORES`` threads. The slice's
-flow goes first in those slots, with the model tests, the vector check, the
-slice's signoff run and the slice's early run fitted in beside it. The top's
-early run waits for all of them and then takes both side threads. The flow
-gates and the placement report no longer hold up the next stage, so they run
-beside it. The stage commands and their stamps are unchanged, so an existing
-build folder does not rerun any stage. Only the order in which make runs them
-has changed. In the build folder of the profile (97817e3), ``make -j 3
-synth-top`` with the new Makefile found every stage up to date. The floorplan check reads the newest placed database unless it is
-told which one, and in the parallel run the detailed placement may already be
-written, so CI now names the globally placed database that it checked before.
-``.ci/run`` prints the time of ``make ci``.
+first, at ``NUM_CORES - 2`` jobs. Everything else runs beside it in two slots
+of one thread each, which keeps the whole run at ``NUM_CORES`` threads. The
+slice's flow goes first in those slots, with the model tests, the vector check,
+the slice's signoff run and the slice's early run fitted in beside it. The
+top's early run waits for all of them and then takes both side threads. The
+flow gates and the placement report no longer hold up the next stage, so they
+run beside it. The stage commands and their stamps are unchanged, so an
+existing build folder does not rerun any stage. Only the order in which make
+runs them has changed. In the build folder of the profile (97817e3), ``make -j
+3 synth-top`` with the new Makefile found every stage up to date. The floorplan
+check reads the newest placed database unless it is told which one, and in the
+parallel run the detailed placement may already be written, so CI now names the
+globally placed database that it checked before. ``.ci/run`` prints the time of
+``make ci``.
 
 Rehearsals
 ----------
 
 Both rehearsals ran the files of eb662ef from a fresh clone, with an empty HOME
-and only PATH, FLOW_HOME, PDK_ROOT and ``CI=true`` set, through ``bash .ci/run``.
-Other jobs shared the machine both times. During ci-rehearsal-1 they used up to
-twelve of the 15 cores (load average 14 to 20 for its first 15 minutes, our
-eight threads included). During ci-rehearsal-2 a routing job used five cores
-for the first ten minutes, and later two or three cores went to other jobs
-(load average 9.2 to 13.6). Every
-check passed, with the same verdicts as before::
+and only PATH, FLOW_HOME, PDK_ROOT and ``CI=true`` set, through ``bash
+.ci/run``. Other jobs shared the machine both times. During ci-rehearsal-1 they
+used up to twelve of the 15 cores (load average 14 to 20 for its first 15
+minutes, our eight threads included). During ci-rehearsal-2 a routing job used
+five cores for the first ten minutes, and later two or three cores went to
+other jobs (load average 9.2 to 13.6). Every check passed, with the same
+verdicts as before::
 
     ci-rehearsal-1:  ci: make ci passed in 1327 s
     ci-rehearsal-2:  ci: make ci passed in 1077 s
@@ -128,11 +129,11 @@ check passed, with the same verdicts as before::
 
 In ci-rehearsal-2 the top's signoff run set the time. Its mutants started after
 181 s (the mutated bench's build and its two runs without a mutant) and their
-last run ended at 981 s. The side slots were done at 928 s. In
-ci-rehearsal-1 the loaded machine stretched both: the top's run took 1,325 s
-and the side slots 1,178 s. On a machine of its own, as CI has it, the run
-should take about 1,000 s, from the top's CPU time at ``-j 3`` spread over six
-jobs.
+last run ended at 981 s. The side slots were done at 928 s. In ci-rehearsal-1
+the loaded machine stretched both: the top's run took 1,325 s and the side
+slots 1,178 s. On a machine of its own, as CI has it, we expect less than the 1,077 s
+of ci-rehearsal-2, since the top's 5,393 s of CPU at ``-j 3`` come to about
+900 s when spread over six jobs. That is not measured.
 
 What did not help
 -----------------
@@ -163,5 +164,5 @@ Open: the top bench's five runs took 103 s inside signoff, against the 40 s that
 keeps gate-level and mutant runs short. Repeated alone from its command file,
 signoff's build of the workload ran in 37.1 s, against 24.9 s for our own build
 with the project's models, and our own build took 66.8 s for all five runs. With
-the workload kept at one full-batch timestep, the bench cannot reach 40 s from
-the simulator options.
+the workload kept at one full-batch timestep, the simulator options cannot
+bring the bench to 40 s.
