@@ -94,7 +94,7 @@ verdicts as before::
    * - floorplan check
      - 4
      - 1
-     - 4
+     - not timed
      - 
    * - slice early run
      - 115
