@@ -823,6 +823,83 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `ci_time.rst`_
+   * - slice-cts-trials
+     - herse_slice
+     - clock-tree stage on the placed slice: stock builder skew 73.6 / 50.6 ps (SS / FF, estimate); series buffers and gate roots out, then pads: 21.3 / 22.3 ps
+     - -5.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `slice_clock_tree.rst`_
+   * - slice-route-4
+     - herse_slice (LANES 8)
+     - ``make views-slice`` from 3113c1c, balanced tree; post-route stage repaired nothing
+     - +2.2
+     - 0
+     - 3.6
+     - 
+     - 0
+     - 
+     - 
+     - `slice_clock_tree.rst`_
+   * - slice-signoff-4
+     - herse_slice (LANES 8)
+     - full sign-off run, SIGNOFF PASS (29 passed); clock-tree script passes (skew 37.3 / 24.0 ps)
+     - +3.2
+     - 0
+     - 3.6 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - `slice_clock_tree.rst`_
+   * - slice-route-5
+     - herse_slice (LANES 8)
+     - post-route stage again with hold mended below 8 ps (f45d5d5): 7 hold buffers, 272 nets routed again
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `slice_clock_tree.rst`_
+   * - slice-signoff-5
+     - herse_slice (LANES 8)
+     - full sign-off run, SIGNOFF PASS (29 passed); clock-tree script passes (233.2 to 270.1 ps, skew 36.9 / 23.3 ps)
+     - +2.1
+     - 0
+     - 9.2 (SS), 9.4 (FF)
+     - 
+     - 0
+     - 23,851 (synthesis)
+     - 3,321 cells (14,730 core)
+     - `slice_clock_tree.rst`_
+   * - check-clock-tree-16
+     - herse_slice, herse_top
+     - slice-route-5 with top-route-11: both levels pass, through the hierarchy 497.1 to 584.5 ps and skew 87.3 ps at SS, 80.0 ps at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `slice_clock_tree.rst`_
+   * - top-cts-trials
+     - herse_top
+     - clock-tree stage on the placed top with the common balance: 603.9 to 648.8 ps at SS (estimate, slices counted with their own tree), skew 45.0 / 53.8 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_clock_balance.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -866,3 +943,5 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route10.rst: top_route10.rst
 .. _bist_gate.rst: bist_gate.rst
 .. _ci_time.rst: ci_time.rst
+.. _slice_clock_tree.rst: slice_clock_tree.rst
+.. _top_clock_balance.rst: top_clock_balance.rst

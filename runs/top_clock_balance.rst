@@ -1,0 +1,79 @@
+Top clock tree balanced at the clock-tree stage
+===============================================
+
+Up to top-route-11 the top's tree reached the specification's figures through
+the hierarchy only after the mend stage took twelve named buffers out of the
+routed tree (``runs/top_route10.rst``). The top's own registers spread over
+91.9 ps at SS on top-route-9, because the branch balance of the old flow aimed
+every group at the median within a tolerance, and a chain of delay buffers at
+the port then moved the whole register tree against the slice branch.
+
+The top's ``cts_post.tcl`` now builds the slice branch as before (trunk, hub,
+spine, a tap per column and a buffer beside each slice pin) and then calls
+``balance_clock_tree`` from ``flow/common/clock_balance.tcl``:
+
+1. Buffers whose only load is another tree cell within 20 um go, and so does
+   a buffer that is the only load of a clock gate, whose gate becomes ICGx5.
+   The 20 um keeps the repeaters of the long branches.
+2. The target is the latest sink at SS and at FF. A slice pin counts as late
+   as the slice's latest register behind it, 270 ps at SS and 161 ps at FF
+   from our clock-tree script on the routed slice of 3113c1c.
+3. From the port down, each tree cell whose whole subtree can take a pad at
+   both corners gets as many BUFx4 pads ahead of it as both corners allow
+   (27 ps at SS, 17 ps at FF, the medians of the pads in trial b).
+4. Sinks of one net that are still early by whole pads move behind a chain
+   of pads of their own.
+
+No instance is named in the flow, and the trim list of the mend stage is empty.
+
+Trials
+------
+
+Each trial is the clock-tree stage on a copy of the placed top of top-route-5
+(the placement of top-route-11), without the timing repair, at six threads.
+Arrivals are placement estimates with the top's clock wire model, so they
+read later than routed ones (the slice pins came out at 305 to 320 ps routed
+on top-route-9 against about 345 to 362 ps here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - sinks at SS (ps)
+     - skew SS / FF (ps)
+     - pads
+   * - a
+     - pads of 20 ps from the top down, SS only
+     - 587.2 to 680.4
+     - 93.2 / not read
+     - 231
+   * - b
+     - pads of 27 ps, early sinks padded behind their net
+     - 609.4 to 654.1
+     - 44.7 / 65.6 (registers alone)
+     - 431
+   * - c
+     - both corners at once, slice offsets of the new slice
+     - 603.9 to 648.8
+     - 45.0 / 53.8
+     - 363
+
+In trial a the pads were 25 to 29 ps each against the 20 ps the plan counted
+on, so the latest register went past the target by 41 ps. Trial b fixed the
+count and added the sink-level pads, which took out the spread inside long
+leaf nets (a gate of the state-access unit fed 16 registers over 90 ps). Its
+registers spread over 65.6 ps at FF, because BUFx4 pads in LVT speed up less
+from SS to FF than the SLVT tree buffers. Trial c takes every decision at both
+corners. What is left at FF are registers that are early at FF but not at SS,
+which no pad can move without passing the SS target.
+
+What is open
+------------
+
+The estimate puts the latest sink through the hierarchy at 648.8 ps at SS.
+Scaled as the slice pins were on top-route-9, that is about 575 ps routed,
+against the 600 ps limit. The slice pins sit 345 to 362 ps from the port here,
+over the top's 280 ps share, and the slice branch sets the latency of the
+whole tree. Only a routed top gives the figures of record. Hold repair after
+the tree was not run in these trials.
