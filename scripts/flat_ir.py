@@ -668,7 +668,7 @@ def analyse_rail(args, work, note, rail, resistance, die, top_macros, slices, sl
     # Power grid and IR). With none, the places within 90% of the worst drop
     # are listed as the highest. Either kind is grouped within 5 um.
     hot_level = 0.8 * args.limit
-    kind = "hot spot" if pct * worst >= hot_level else "highest"
+    kind = "hot spot" if worst >= hot_level else "highest"
     threshold = hot_level if kind == "hot spot" else 0.9 * worst
     hot = known & (pct * numpy.nan_to_num(grid) >= threshold)
     reach = max(1, int(5.0 * scale))
