@@ -900,6 +900,28 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_clock_balance.rst`_
+   * - flat-ir-16
+     - herse_top with 8 herse_slice
+     - flat IR at 1.25 times virus power with measured power at both levels (top-route-11 with top-signoff-11's table, slice-route-5 with slice-signoff-5's virus run): PASS, VDD 1.41%, VSS 1.08%, no hot spot
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `flat_ir.rst`_
+   * - flat-timing-16-mix
+     - herse_top with 8 herse_slice
+     - flat timing of top-route-11 with slice-route-5, a pair not built together: setup -69.5 ps at SS from the state-access write data into slice 7, whose input setup arcs moved by up to 65 ps with the new tree; hold -2.5 ps at FF at the top, +0.8 ps into a slice
+     - -69.5
+     - 
+     - -2.5 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `slice_clock_tree.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -217,3 +217,66 @@ estimated power, ``make check-flat-ir`` passes::
 
 The top's own power from ``signoff`` was not used, since its power run had not
 finished.
+
+Measured power at both levels
+-----------------------------
+
+The top's cells now draw the power that the top's own sign-off computes from
+the workload on the routed top (``FLAT_IR_TOP_POWER``, by default the table of
+``make signoff-top``), and the slice its virus run. flat-ir-16 ran on
+top-route-11 with the table of top-signoff-11 and on slice-route-5 with the
+virus run of slice-signoff-5, from 1f23b62::
+
+    make check-flat-ir FLAT_IR=build/checks/flat_ir_s16 FLAT_IR_TOP_POWER=build/signoff/top11/power/instances.tsv
+    flat_ir: top virus power 41.76 mW: cells 17.76 mW (table .../top11/power/instances.tsv), 4 SRAMs 24.00 mW as specified
+    flat_ir: VDD top cells: worst 9.90 mV (1.415%) at (324.5, 170.4) clkbuf_regs_0_clk_core
+    flat_ir: VDD: no hot spot, nothing over 2.40%
+    flat_ir: VSS top cells: worst 7.53 mV (1.075%) at (324.5, 150.7) clkbuf_leaf_22_clk_core
+    flat_ir: VSS: no hot spot, nothing over 2.40%
+    flat_ir: PASS VDD 1.41%, VSS 1.08% at 1.25 times virus power (limit 3%)
+
+.. list-table:: Static drop at 1.25 times virus power, flat-ir-16
+   :header-rows: 1
+
+   * - where
+     - VDD
+     - VSS
+     - hot-spot line
+   * - slice alone, worst cell
+     - 2.84 mV (0.406%)
+     - 2.94 mV (0.420%)
+     - 0.5%
+   * - worst slice cell, flat
+     - 5.63 mV (0.805%), ``u_slice[5]``
+     - 5.87 mV (0.839%), ``u_slice[3]``
+     - 2.4%
+   * - worst top cell
+     - 9.90 mV (1.415%)
+     - 7.53 mV (1.075%)
+     - 1.9% (top), 2.4% (flat)
+
+The top's cells draw 17.76 mW here against 69.51 mW in the toggle-rate
+estimate, so the flat drop fell from 2.05% to 1.41% on VDD. By the
+definition of the specification (Power grid and IR) the maps show no hot spot:
+every level stays under 80% of its share and the sum under 80% of the limit.
+The highest places are the top's clock root at the spine centre, where the
+register tree's root buffers and its first leaves stand within a few um of
+each other (324, 150 to 193 um), and the slices' south edges, where the
+slice's clock leaves sit farthest from its M7 pins. The root cluster belongs to
+the tree of top-route-11, which the balanced tree of the next top run
+replaces, so its drop must be read again on that run. No strap or via was
+changed, so the M5 to M7 track use over the slice port edge and the spine is
+that of top-route-11.
+
+The maps are ``flat_ir_vdd.png`` and ``flat_ir_vss.png`` in this folder, from
+flat-ir-16 at 1.5 pixels per um, coloured from 0 to 3%, with the slices
+outlined.
+
+.. image:: flat_ir_vdd.png
+
+.. image:: flat_ir_vss.png
+
+This pair of databases was not signed off together: top-route-11 carries the
+layout of slice-route-3 in its GDS, and its grid and slice pins are the ones
+both slices share. The SRAMs are at the specified power, and their model is
+typical only, so the SRAM figures are estimates.

@@ -125,3 +125,13 @@ leaves 3.1 ps of the 40 ps share. The common balance that the top now uses
 (``flow/common/clock_balance.tcl``, with both corners and pads behind early
 sinks) is meant to replace this slice copy when the slice's tree is built
 again.
+
+The interface moved with the tree, and a top built for slice-route-3 does not
+meet it. ``make check-flat-timing`` on top-route-11 with slice-route-5
+(flat-timing-16-mix) reads -69.5 ps of setup at SS from
+``u_state_access/st_req_wdata[16]`` into ``u_slice[7]/st_req_wdata_q[16]``.
+The slice's view now asks for that input 76.6 ps before the clock at SS
+instead of 141.7 ps after the old tree's later capture, so the top's long
+write-data wires to the far slices must close 65 ps more. The top is built
+again from the new views for that reason (top-route-12). Hold reads +0.8 ps
+into a slice and -2.5 ps at the top at FF in the same run.
