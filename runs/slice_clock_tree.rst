@@ -130,8 +130,9 @@ The interface moved with the tree, and a top built for slice-route-3 does not
 meet it. ``make check-flat-timing`` on top-route-11 with slice-route-5
 (flat-timing-16-mix) reads -69.5 ps of setup at SS from
 ``u_state_access/st_req_wdata[16]`` into ``u_slice[7]/st_req_wdata_q[16]``.
-The slice's view now asks for that input 76.6 ps before the clock at SS
-instead of 141.7 ps after the old tree's later capture, so the top's long
-write-data wires to the far slices must close 65 ps more. The top is built
+The slice's view now takes that input up to 76.6 ps after the clock edge at
+the pin at SS, where the old tree's later capture took it up to 141.7 ps
+after, so the top's long write-data wires to the far slices must close 65 ps
+more. The top is built
 again from the new views for that reason (top-route-12). Hold reads +0.8 ps
 into a slice and -2.5 ps at the top at FF in the same run.
