@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-11 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. RTL frozen.** The slice is routed to GDS and signed off: its full `signoff run` ends in SIGNOFF PASS with its figures recorded (slice-signoff-3). The top's database of record is top-route-11: the post-route stage of top-route-8, kept since, then the mend stage with its port-skew step and a new clock-trim step, which takes twelve clock buffers out of the routed tree (flow of 44d46cd). Its whole `signoff run` (top-signoff-11, figures in `runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, and the one that fails, the RTL comparison, stands in a pending row marked `tool:`. It fails in every whole run after 33 to 38 minutes on its first read, while it passes alone in 219 s. Setup (+3.2 ps at SS) and hold (+5.0 ps at FF) are met at every corner in every mode, every port register lies within the 45.45 ps port-skew window (worst 41.6 ps at SS and 36.9 ps at FF), no pin exceeds the slew limit, no clock pin exceeds 60 ps of slew, and DRC on the windows the deck drew, LVS, IR (1.61%) and power (279.6 mW) pass. The clock tree now meets the specification through the hierarchy (497.1 to 590.8 ps of insertion, 93.7 ps of skew at SS and 89.9 ps at FF), but the slice's own tree still misses its 40 ps share of the skew, so our clock-tree script fails at the slice. Flat timing now meets setup and reads up to -4.5 ps of hold at FF on input ports, where signoff meets hold. The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
+**Status: not signed off. RTL frozen.** The slice is signed off: slice-route-5 (flow of f45d5d5) ends its full `signoff run` in SIGNOFF PASS with 29 checks (slice-signoff-5), and its own clock tree now meets the slice's share (233.2 to 270.1 ps and 36.9 ps of skew at SS, 23.3 ps at FF). The top's database of record is still top-route-11 (flow of 44d46cd), signed off with the earlier slice of slice-signoff-3: its whole `signoff run` (top-signoff-11, figures in `runs/signoff.csv`) ends in SIGNOFF OPEN, with 28 checks passing and the RTL comparison in a pending row marked `tool:`. That top reached the specification's clock figures only after its mend stage took twelve named buffers out of the routed tree. The flow at the head of main builds the top's tree balanced at the clock-tree stage instead, with no named instance and an empty trim list, and its synthesis keeps the RTL's register names for the RTL comparison. Its first run, top-route-12 on slice-route-5's views, was started in this pass and has not reached the end of the flow, so none of its figures are in the table. With slice-route-5 in place of the earlier slice, our clock-tree script passes both levels on top-route-11 (584.5 ps and 87.3 ps at SS, 80.0 ps at FF), but flat timing of that pair misses setup by 69.5 ps, because the new slice needs some of its inputs up to 65 ps earlier than the top of record was built for. The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
 
 ## Targets and results
 
@@ -16,27 +16,27 @@ Each figure comes from the run named in the last column. The run records are in 
 |---|---|---|---|
 | full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,693 cycles at 8 lanes (limit 1,059,062), 527,346 at 16 lanes | bench test=workload in top-signoff-11 |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-3, e36ca76 RTL with the flow of 015d399; repeated in this pass |
-| setup at SS, routed slice | 909 ps with 27 ps uncertainty and 5% OCV | +5.0 ps | slice-signoff-3 |
-| hold at FF, routed slice | no negative slack | +9.3 ps | slice-signoff-3 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 on slice-route-5, flow of f45d5d5 |
+| setup at SS, routed slice | 909 ps with 27 ps uncertainty and 5% OCV | +2.1 ps | slice-signoff-5 |
+| hold, routed slice | no negative slack | +9.2 ps at SS, +9.4 ps at FF | slice-signoff-5 |
 | top cells at synthesis | at most 48,000 (1.5 times the planned 32,000) | 42,934 by the size check of `signoff`, which passes (47,011 with buffers and ties) | top-signoff-6 on top-synth-5, 25428a2 |
 | setup at SS, top | 909 ps | +3.2 ps at SS in func and bist (signoff); flat timing +4.5 ps | top-route-11, top-signoff-11, 44d46cd; check-flat-timing on top-route-11 |
 | hold, top | no negative slack | met at every corner: +7.9, +10.1 and +5.0 ps at SS, TT and FF; flat timing reads -4.5 ps at FF on the scan and feature-stream input ports, against a mean clock arrival that takes in the slices' registers | top-signoff-11, check-flat-timing on top-route-11 |
-| insertion delay through the hierarchy | at most 600 ps | 497.1 to 590.8 ps at SS (521.0 to 626.5 ps on top-route-9) | check-clock-tree on top-route-11 |
-| skew | 100 ps in all, 40 ps inside the slice | 93.7 ps through the hierarchy at SS (89.9 ps at FF); 72.4 ps inside the slice, over its share; port registers: none of 9,463 over the 45.45 ps window in signoff (worst 41.6 ps at SS, 36.9 ps at FF) | check-clock-tree on top-route-11, top-signoff-11 |
+| insertion delay through the hierarchy | at most 600 ps | 497.1 to 590.8 ps at SS with slice-route-3 (top-route-11, after the mend stage's trim); 497.1 to 584.5 ps with slice-route-5; inside the slice 233.2 to 270.1 ps against 290 ps | check-clock-tree on top-route-11 and slice-route-5 (check-clock-tree-16) |
+| skew | 100 ps in all, 40 ps inside the slice | inside the slice 36.9 ps at SS and 23.3 ps at FF (72.4 and 50.8 ps before); through the hierarchy 87.3 ps at SS and 80.0 ps at FF with slice-route-5 (93.7 and 89.9 ps with slice-route-3); port registers: none of 9,463 over the 45.45 ps window in signoff (worst 41.6 ps at SS, 36.9 ps at FF) | check-clock-tree-16, top-signoff-11 |
 | SLVT share | at most 25% of cells | slice 19.9%, top 16.4%, engine 19.1% | check-vt-share on top-route-11 |
 | slice utilization | 53% | 56.0% routed, judged within 5 points | check-utilization |
 | channels between slices | at most 12 um | 11.958 um | check-utilization on top-route-11 |
 | routing of the top | no overflow, no violations | detailed route 0 violations after the mend stage, 1,428,229 um of wire; signoff routing and LVS pass | top-route-11, top-signoff-11 |
-| static IR in the slice | 0.5% of its share | 0.304% VDD, 0.320% VSS | slice-signoff-3 |
-| static IR at 1.25 times virus power | at most 3% per rail | 2.05% VDD, 1.64% VSS, flat across the levels, with the slice's measured power and the top's estimated power | check-flat-ir on top-route-11 |
+| static IR in the slice | 0.5% of its share | 0.406% VDD, 0.420% VSS at 1.25 times virus power from its M7 pins | flat-ir-16 (slice-signoff-5's virus power) |
+| static IR at 1.25 times virus power | at most 3% per rail | 1.41% VDD, 1.08% VSS, flat across the levels, with measured power at both levels; no hot spot by the specification's line (maps `runs/flat_ir_vdd.png`, `runs/flat_ir_vss.png`) | flat-ir-16 on top-route-11 and slice-route-5, 1f23b62 |
 | power and static IR of the top in signoff | IR within 5% at the workload's power | 279.6 mW on the workload window at TT, 1.61% VDD (11.2 mV) | top-signoff-11 |
-| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-3, top-signoff-11 |
-| bench | every run passes | 5 top runs and 3 slice runs pass, and every gate-level run of the top passes from four starts | top-signoff-11 |
-| coverage | 90% of lines and branches | slice 98.7% and 97.9%; top 97.7% and 96.2% | bench upkeep runs, 3805290; top-signoff-11 |
-| mutants | 26 of 30 and 14 of 20 | top passes with the seven listed survivors | top-signoff-11 |
+| DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-5, top-signoff-11 |
+| bench | every run passes | 6 top runs and 3 slice runs pass; every gate-level run of the top passed from four starts with the 5 runs of that time | top-mutants-2, slice-signoff-5; top-signoff-11 |
+| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.8% and 96.5% | slice-mutants-1, top-mutants-2 (`doc/verification.rst`) |
+| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-1, top-mutants-2 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | check-scan-shift on top-route-11 |
-| BIST on the final netlists | every SRAM passes in simulation on the final netlist | 36 of 36 pass in one gate-level run of the top's and the eight slices' final netlists; a planted fault drops exactly its own pass bit | bist-gate-1 on top-route-11 and slice-signoff-3 netlists |
+| BIST on the final netlists | every SRAM passes in simulation on the final netlist | 36 of 36 pass in one gate-level run of the top's and the eight slices' final netlists; a planted fault drops exactly its own pass bit | bist-gate-1 on the netlists of top-route-11 and slice-route-3 |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on 2610099 |
 
 ## Repository
@@ -77,19 +77,20 @@ Keep `build/` as a link to a folder outside the checkout.
 
 ## Open items
 
-The figures of the top come from top-route-11 and top-signoff-11, built by `make views-top` at 12 threads from the files of 44d46cd (RTL as last changed in ca736e0, synthesis hook of 25428a2, placement of top-route-5, flow of 5d45e97 up to the detailed route, post-route stage of fff3fd8; only the mend stage and what follows it ran again, the rest was up to date). Later commits change documents, run records and the pending list only. The own scripts ran on top-route-11 beside top-signoff-11, at two threads.
+The top's figures come from top-route-11 and top-signoff-11, built by `make views-top` at 12 threads from the files of 44d46cd (RTL as last changed in ca736e0, placement of top-route-5, post-route stage of fff3fd8). The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). The head of main changes the top's synthesis, clock tree and mend stage, and its first top run (top-route-12) had not finished when this was written.
 
-- The RTL comparison failed in the whole runs top-signoff-5 to top-signoff-11 (38 registers, 192 slice inputs): each time, after 33 to 38 minutes on its first read of the RTL, it went on to a second, register-merging read. Run alone on the same files it passes every item in 219 s with the first read. Neither the time-out factor `patience` (4, then 8), nor the load beside the run, nor the run's thread count (`-j` 11 or 12, 8 in top-signoff-10, 12 again in top-signoff-11, and `--only rtl -j 1` alone in 256 s) changed the outcome. In top-signoff-10 the first read's ABC run came 8.5 minutes after the read (42 s alone), while no process of the check ran beside the `signoff` command itself. The row is marked `tool:`; `equiv` passes in every whole run. 58 of 37,056 compare points rest on random runs rather than proof.
-- The port-skew window holds every port register with 3.8 ps to spare at SS (41.6 ps, a NoC write-FIFO entry, early) and 8.5 ps at FF (36.9 ps, a state-access read word, late). The clock trim brought in the top's late branches, so the window margin grew from under 0.5 ps (`runs/top_route10.rst`).
-- The slice's own clock skew (72.4 ps at SS, 50.8 ps at FF) is over its 40 ps share, and its latest pin at SS is 291.8 ps against 290 ps, so our clock-tree script fails at the slice. The top still meets the specification through the hierarchy, with 9.2 ps of insertion and 6.3 ps of skew to spare at SS, because the trim made room for the slice's excess. A slice tree that meets its share needs its clock-tree stage reworked and the slice and the top routed and signed off again.
-- The clock trim in the mend stage names its twelve buffers in `flow/route.mk`, as `make clock-trim-plan` printed them on top-route-9. A rebuilt tree with other names stops the stage, and the list must then be made again. Its zero-delay reading was optimistic by up to 8 ps where a removed buffer's driver took on long wires, which the 10 ps setup floor covers.
-- Flat timing meets setup (+4.5 ps) and reads -4.5 ps of hold at FF from `scan_in[6]` into a scan input of `u_slice[3]`, and -2.1 ps on the feature stream's input ports. On input ports the script counts the port budgets from a mean arrival that takes in the slices' registers, while signoff meets hold there (+5.0 ps).
-- The post-route stage's detailed route stopped once more on a pin without access point (DRT-1231) in its third pass, on a register it had not touched, and the re-placement that follows costs a near-complete detailed route (45 minutes of its 93). The cause is not known. The mend stage then cleared the 48 violations that that route could not (`runs/top_route8.rst`).
-- `flow/herse_top/route_eco.tcl` and `flow/herse_top/hold_buffers.tcl` hold the same hold-buffer procedures; the stage will source the file at its next change, which reruns it.
+- The top has not been built and signed off with the slice of record. top-route-11 carries slice-route-3 in its GDS and was timed against that slice's views. The new slice tree moved its input setup arcs by up to 65 ps (`runs/slice_clock_tree.rst`), so the top's long write-data wires to the far slices must close that much more in top-route-12.
+- The top's tree at the clock-tree stage (`runs/top_clock_balance.rst`) reads 603.9 to 648.8 ps at SS on the placement estimate with the slices' own trees counted, 45.0 ps of skew at SS and 53.8 ps at FF. Scaled as the routed slice pins of top-route-9 were, the latest sink lands near 575 ps routed against 600 ps. The slice pins sit 345 to 362 ps from the port on the estimate, over the top's 280 ps share, and the slice branch sets the latency of the whole tree. The trim step and `make clock-trim-plan` stay in the flow with an empty list until a routed top meets the figures without them.
+- The slice's clock gates do not sit at one depth (83.3 to 197.2 ps at SS): a gate sits as early as its branch is deep, and moving the shallow gates down to the BIST gate's depth would put their enables 40 ps tighter. The slice keeps its own copy of the balance script until its tree is built again with `flow/common/clock_balance.tcl`, which the top uses.
+- The RTL comparison failed in the whole runs top-signoff-5 to top-signoff-11 after 33 to 38 minutes on its first read. The top's synthesis now keeps the RTL's register names (`flow/herse_top/synth_canonicalize.tcl`): 10,824 flops carry their register's name where 10,303 did, and run alone on the synthesized netlist the check proves with its first read in 306 s (268 s on the old names). Whether the first read now ends in time in a whole run needs the next whole run; until then the row stays `tool:` with its evidence.
+- Flat timing on top-route-11 read -4.5 ps of hold at FF from `scan_in[6]` into a scan input of `u_slice[3]` and -2.1 ps on the feature stream's inputs, where signoff meets hold. The script counts the port budgets from a mean arrival that takes in the slices' registers. The balanced tree puts the top's registers and the slices' flops on one window, which brings the two references together, but that is to be measured on top-route-12.
+- The post-route stage's detailed route stopped on a pin without access point (DRT-1231) in top-route-8, on a register it had not touched, and the re-placement that follows costs 45 of the stage's 93 minutes. The cause is not known yet.
+- `flow/herse_top/route_eco.tcl` and `flow/herse_top/hold_buffers.tcl` hold the same hold-buffer procedures.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
-- The top bench runs take about 82 s in all (top-signoff-11), over the 40 s that keeps gate-level and mutant runs short. The workload alone is one full-batch timestep of about 1.05 million cycles.
-- Seven mutant survivors remain, and `doc/verification.rst` lists each one with the reason.
+- The top bench's six runs take about 100 s inside signoff, over the 40 s that keeps gate-level and mutant runs short (`runs/ci_time.rst`). The workload alone is one full-batch timestep of about 1.05 million cycles, and no simulator option tried brought it down.
+- Three mutant survivors remain (two at the slice, one at the top), and `doc/verification.rst` gives the reason from the design for each.
+- BIST on the final netlists (bist-gate-1) ran on the netlists of top-route-11 and slice-route-3; it must run again on the top-route-12 pair.
 
 ## RTL freeze
 
-The RTL of both levels is frozen as last changed in ca736e0. From here on, a change to `rtl/` names in its commit the reason that calls for it: a report of a run, a finding of the design review, or a failing test. The freeze rests on the slice's SIGNOFF PASS (slice-signoff-3), the top's SIGNOFF OPEN with only the `tool:` row of the RTL comparison (top-signoff-10, again in top-signoff-11), coverage over 90% at both levels, and the own scripts in `make signoff`; none of the open items above calls for an RTL change. The outlines are frozen with it: the slice die is 147.258 x 103.68 um at 56.0% utilization routed (slice-signoff-3, check-utilization), and the top die 635.8 x 342.36 um with 11.958 um channels (top-route-9, unchanged in top-route-11).
+The RTL of both levels is frozen as last changed in ca736e0. From here on, a change to `rtl/` names in its commit the reason that calls for it: a report of a run, a finding of the design review, or a failing test. The freeze rests on the slice's SIGNOFF PASS (slice-signoff-3, and slice-signoff-5 on its new tree), the top's SIGNOFF OPEN with only the `tool:` row of the RTL comparison (top-signoff-10, again in top-signoff-11), coverage over 90% at both levels, and the own scripts in `make signoff`; none of the open items above calls for an RTL change. The outlines are frozen with it: the slice die is 147.258 x 103.68 um at 56.0% utilization routed (slice-signoff-3, check-utilization), and the top die 635.8 x 342.36 um with 11.958 um channels (top-route-9, unchanged in top-route-11).
