@@ -103,15 +103,16 @@ A check that has not run is marked planned.
      - serious
      - The split is 0.5% slice and 1.9% top, the M8 and M9 mesh is dense and wide, and virus power and the top mesh's
        IR are estimated before the slice's M7 pins are fixed.
-     - the early IR estimate in runs/, ``signoff`` ir at both levels and the flat IR analysis at 1.25 times (planned)
+     - the early IR estimate in runs/, ``signoff`` ir at both levels and the flat IR analysis at 1.25 times on
+       measured power (flat-ir-16)
    * - S11 clock latency split reversed
      - The trunk to the farthest slice pin is about 450 um (260 to 290 ps), while a slice of about 3,000 sinks with
        clock gates needs 260 to 300 ps, not 200. Balancing the top to 550 ps puts slice leaves at 610 to 650 ps.
      - serious
      - 280 ps top, 290 ps slice and 30 ps reserve, skew 40, 40 and 20 ps, the slice clock pin in the middle of its pin
        range, and the top balanced to the routed slice's measured latency.
-     - the first slice clock-tree run in runs/ and the insertion and skew script on the final layout, which the top
-       passes through the hierarchy on top-route-11 while the slice misses its own 40 ps share
+     - the first slice clock-tree run in runs/ and the insertion and skew script on the final layout, which passes
+       at both levels with slice-route-5 on top-route-11 (the slice within its 40 ps share since slice-route-4)
    * - S12 runs too long for the sign-off bench
      - A full-batch timestep is 524,288 cycles at 16 lanes (1,048,576 at 8), gate-level runs repeat each run eight
        times, and with the old state layout spill ran in only 12.5% of the timestep.
