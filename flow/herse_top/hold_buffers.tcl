@@ -1,11 +1,4 @@
 # HB delay cells in front of register inputs that miss hold
-# Used by route_mend.tcl. The same procedures stand in route_eco.tcl, whose
-# hold round names its cells hold_eco_*; they move here when that stage
-# changes next. Each endpoint on a register's data or scan input under the
-# target gets an HB cell of the R flavour in front of it, the smallest that
-# brings its hold slack to the target, while the pin keeps the setup floor.
-# New nets have no parasitics until the next extraction, so the choice counts
-# cell delay and pin loads only.
 
 proc hold_endpoints {target} {
   set result {}
@@ -37,10 +30,17 @@ proc pin_slack {name kind} {
   return $slack
 }
 
-# extra: ps to add to the target at named pins (get_full_name), for paths
-# whose launch clock is about to move earlier (port_skew.tcl); those pins
-# are taken whatever their slack now
+# Each endpoint on a register's data or scan input under the target gets an
+# HB cell of the R flavour in front of it, the smallest that brings its hold
+# slack to the target, while the pin keeps the setup floor. New nets have no
+# parasitics until the next extraction, so the choice counts cell delay and
+# pin loads only. The extra dict adds ps to the target at named pins
+# (get_full_name) whose launch clock is about to move earlier
+# (port_skew.tcl). Those pins are taken whatever their slack now.
 proc add_hold_buffers {target setup_floor prefix {extra {}}} {
+  # The post-route stage adds hold_eco_* cells and the mend hold_mend_*, and
+  # each stage logs under its own name and message ids.
+  lassign [dict get {hold_eco {route_eco 971} hold_mend {route_mend 976}} $prefix] stage warning_id
   set block [ord::get_db_block]
   set cells {}
   foreach size {1 2 3 4} {
@@ -58,7 +58,7 @@ proc add_hold_buffers {target setup_floor prefix {extra {}}} {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set inst [$iterm getInst]
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [lsearch -exact {D SI} [[$iterm getMTerm] getName]] < 0} {
-      utl::warn FLW 976 "route_mend: no hold buffer at $name, which is no register input"
+      utl::warn FLW $warning_id "$stage: no hold buffer at $name, which is no register input"
       continue
     }
     lappend entries [list $iterm $name]
@@ -77,7 +77,7 @@ proc add_hold_buffers {target setup_floor prefix {extra {}}} {
     # a pin with less setup than the smallest cell's delay over the floor
     # gets none, so that no cell has to come out again
     if {[pin_slack $name max] < $setup_floor + 10.0} {
-      utl::warn FLW 976 [format "route_mend: no hold buffer at %s, its setup slack is %.1f ps" $name [pin_slack $name max]]
+      utl::warn FLW $warning_id [format "%s: no hold buffer at %s, its setup slack is %.1f ps" $stage $name [pin_slack $name max]]
       continue
     }
     set net [$iterm getNet]
@@ -114,11 +114,17 @@ proc add_hold_buffers {target setup_floor prefix {extra {}}} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
       $iterm connect $net
-      utl::warn FLW 976 [format "route_mend: no hold buffer at %s, it would leave under %.1f ps of setup" $name $setup_floor]
+      utl::warn FLW $warning_id [format "%s: no hold buffer at %s, it would leave under %.1f ps of setup" $stage $name $setup_floor]
       continue
     }
-    utl::info FLW 977 [format "route_mend: %s in front of %s, hold %.1f ps (target %.1f), setup %.1f ps" \
-      [$kept getName] $name [pin_slack $name min] $pin_target [pin_slack $name max]]
+    # the mend's targets differ by pin, so its line gives the pin's own
+    if {$prefix eq "hold_mend"} {
+      utl::info FLW 977 [format "route_mend: %s in front of %s, hold %.1f ps (target %.1f), setup %.1f ps" \
+        [$kept getName] $name [pin_slack $name min] $pin_target [pin_slack $name max]]
+    } else {
+      utl::info FLW 970 [format "route_eco: %s in front of %s, hold %.1f ps, setup %.1f ps" \
+        [$kept getName] $name [pin_slack $name min] [pin_slack $name max]]
+    }
     incr added
   }
   return $added

@@ -1245,108 +1245,6 @@ proc touch_up {label} {
   corner_spread $label
 }
 
-# Hold misses left on the extracted wires after the touch-up
-# Trial s12d missed hold by up to 19.7 ps after its clock edits, at scan
-# inputs fed straight from the previous register of the chain, where no
-# flavour swap applies, and at data inputs of the feature decoder's queue.
-# Each such endpoint on a register's data or scan input gets an HB delay cell
-# of the R flavour in front of it, the smallest that brings its hold slack
-# to the target, and only while the pin keeps TOP_ECO_HOLD_SETUP_FLOOR_PS of
-# setup. The new nets have no parasitics until the next extraction, so the
-# choice counts cell delay and pin loads only.
-proc hold_endpoints {target} {
-  set result {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
-    set pin [$path_end pin]
-    set name [get_full_name $pin]
-    if {[string first / $name] < 0} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-        || [lsearch -exact {D SI} [[$iterm getMTerm] getName]] < 0} {
-      continue
-    }
-    lappend result [list $iterm $name]
-  }
-  return $result
-}
-
-proc pin_slack {name kind} {
-  set slack [get_property [get_pins $name] slack_$kind]
-  if {![string is double -strict $slack]} {
-    return 1e9
-  }
-  return $slack
-}
-
-proc add_hold_buffers {target setup_floor} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach size {1 2 3 4} {
-    lappend cells [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
-  }
-  set added 0
-  set index 0
-  foreach entry [hold_endpoints $target] {
-    lassign $entry iterm name
-    if {[pin_slack $name min] >= $target} {
-      continue
-    }
-    # a pin with less setup than the smallest cell's delay over the floor
-    # gets none, so that no cell has to come out again
-    if {[pin_slack $name max] < $setup_floor + 10.0} {
-      utl::warn FLW 971 [format "route_eco: no hold buffer at %s, its setup slack is %.1f ps" $name [pin_slack $name max]]
-      continue
-    }
-    set net [$iterm getNet]
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    incr index
-    set output [odb::dbNet_create $block hold_eco_net_$index]
-    set buffer [odb::dbInst_create $block [lindex $cells 0] hold_eco_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    $iterm connect $output
-    set kept [lindex $cells 0]
-    foreach cell $cells {
-      $buffer swapMaster $cell
-      set hold [pin_slack $name min]
-      set setup [pin_slack $name max]
-      if {$setup < $setup_floor} {
-        break
-      }
-      set kept $cell
-      if {$hold >= $target} {
-        break
-      }
-    }
-    $buffer swapMaster $kept
-    if {[pin_slack $name max] < $setup_floor} {
-      # even the smallest delay cell costs too much setup: take it out
-      $iterm disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      $iterm connect $net
-      utl::warn FLW 971 [format "route_eco: no hold buffer at %s, it would leave under %.1f ps of setup" $name $setup_floor]
-      continue
-    }
-    utl::info FLW 970 [format "route_eco: %s in front of %s, hold %.1f ps, setup %.1f ps" \
-      [$kept getName] $name [pin_slack $name min] [pin_slack $name max]]
-    incr added
-  }
-  return $added
-}
-
 set touched [place_and_guide $incremental]
 if {$touched > 0} {
   route_and_extract routed
@@ -1355,7 +1253,13 @@ if {$touched > 0} {
 }
 touch_up final
 
-# a round of hold buffers, routed and extracted in turn
+# Hold misses left on the extracted wires after the touch-up
+# Trial s12d missed hold by up to 19.7 ps after its clock edits, at scan
+# inputs fed straight from the previous register of the chain, where no
+# flavour swap applies, and at data inputs of the feature decoder's queue.
+# A round of HB delay cells (hold_buffers.tcl) is routed and extracted in
+# turn.
+source $::env(HERSE_ROOT)/flow/herse_top/hold_buffers.tcl
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$::env(TOP_ECO_HOLD_BUFFERS) && $hold < $::env(TOP_ECO_HOLD_TARGET_PS)} {
   if {!$incremental} {
@@ -1364,7 +1268,7 @@ if {$::env(TOP_ECO_HOLD_BUFFERS) && $hold < $::env(TOP_ECO_HOLD_TARGET_PS)} {
   }
   snapshot
   global_route -start_incremental
-  set added [add_hold_buffers $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_HOLD_SETUP_FLOOR_PS)]
+  set added [add_hold_buffers $::env(TOP_ECO_HOLD_TARGET_PS) $::env(TOP_ECO_HOLD_SETUP_FLOOR_PS) hold_eco]
   utl::info FLW 972 "route_eco: $added hold buffers"
   if {[place_and_guide 1] > 0} {
     route_and_extract hold
