@@ -25,7 +25,7 @@ proc pad_clock_input {inst} {
   lassign [$inst getLocation] x y
   $head disconnect
   set output [new_clock_net clk_eco_pad]
-  new_clock_buffer $::env(TOP_CLOCK_PAD_CELL) clk_eco_pad $x $y $net $output
+  new_clock_buffer $::env(CLOCK_BALANCE_PAD_CELL) clk_eco_pad $x $y $net $output
   $head connect $output
 }
 
@@ -152,7 +152,7 @@ if {$::env(TOP_ECO_CLOCK)} {
   set slow {}
   set fast {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clk_balance_* [$inst getName]] && [[$inst getMaster] getName] eq $::env(TOP_CLOCK_PAD_CELL)} {
+    if {[string match clk_pad_* [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_BALANCE_PAD_CELL)} {
       lassign [corner_arrivals [get_pins [$inst getName]/A]] in_late in_early
       lassign [corner_arrivals [get_pins [$inst getName]/Y]] out_late out_early
       lappend slow [expr {$out_late - $in_late}]
@@ -160,7 +160,7 @@ if {$::env(TOP_ECO_CLOCK)} {
     }
   }
   if {[llength $slow] == 0} {
-    error "route_eco: no $::env(TOP_CLOCK_PAD_CELL) pads to measure"
+    error "route_eco: no $::env(CLOCK_BALANCE_PAD_CELL) pads to measure"
   }
   set middle [expr {[llength $slow] / 2}]
   puts $file [format "pad\t%.3f\t%.3f" [lindex [lsort -real $slow] $middle] [lindex [lsort -real $fast] $middle]]
