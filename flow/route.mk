@@ -178,7 +178,7 @@ route-top: cts-top
 	$(stage) --name top-route-eco --stamp $(TOP)/route_eco.stamp --after $(TOP)/route.stamp \
 	  --inputs $(TOP_ROUTE) flow/herse_top/route_eco.tcl flow/herse_top/eco_common.tcl flow/herse_top/eco_route.tcl \
 	    flow/herse_top/eco_flavours.tcl flow/herse_top/eco_sizes.tcl flow/herse_top/eco_clock_edits.tcl \
-	    flow/herse_top/eco_delay_buffers.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/grt_pre.tcl \
+	    flow/herse_top/eco_delay_buffers.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/grt_pre.tcl flow/herse_top/pin_splits.tcl \
 	    flow/herse_top/clock_eco.py flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_eco.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_eco.tcl \
@@ -188,7 +188,7 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_4_eco_out.odb --log $(TOP)/route_eco_copy.log \
 	  -- cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_out.odb
 	$(stage) --name top-route-mend --stamp $(TOP)/route_mend.stamp --after $(TOP)/route_eco_copy.stamp \
-	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/port_skew.tcl flow/herse_top/clock_trim.tcl flow/herse_top/grt_pre.tcl \
+	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/pin_splits.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/port_skew.tcl flow/herse_top/clock_trim.tcl flow/herse_top/grt_pre.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_mend.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_mend.tcl \
 	    RUN_LOG_NAME_STEM=5_5_route_mend MEND_ODB=5_4_eco_out.odb TOP_MEND_ROUNDS=$(TOP_MEND_ROUNDS) \

@@ -53,9 +53,12 @@ proc drop_clock_rules {} {
   }
 }
 
+source $::env(HERSE_ROOT)/flow/herse_top/pin_splits.tcl
+
 # New and resized cells of a round are placed with a site free on each side,
 # the nets whose pins changed or moved lose their wires, and the incremental
-# global router gives them guides. Returns the count of nets to route.
+# global router gives them guides. Nets cut on a pin of their own lose their
+# wires too (pin_splits.tcl). Returns the count of nets to route.
 proc place_and_guide {incremental} {
   set block [ord::get_db_block]
   set locked {}
@@ -92,13 +95,19 @@ proc place_and_guide {incremental} {
       }
     }
   }
+  set split [dict create]
+  foreach net [nets_split_on_pins] {
+    dict set split [$net getName] 1
+  }
+  utl::info FLW 996 "route_eco: [dict size $split] nets cut on a pin of their own"
   set touched 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net] || [dict exists $resized $name]} {
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [net_pins $net] || [dict exists $resized $name]
+        || [dict exists $split $name]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -151,12 +160,11 @@ proc route_and_extract {tag} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   # An ECO route can stop on a pin without access point (DRT-1231) on a net
-  # that the repair did not touch. Routing that net again gave the same stop
-  # on the same pin, 33 minutes into each trial, so the pin's cell is placed
+  # that the repair did not touch, where an older route left its wire cut on
+  # that pin (pin_splits.tcl). place_and_guide routes such nets again, so
+  # the stop is not expected. Should it come anyway, the pin's cell is placed
   # again at least three sites from its neighbours, and its nets get new
-  # guides and routes. Every stop of this kind in trials s12a to s12d came
-  # in the third pass, after passes that kept the violations of the clock
-  # rules above.
+  # guides and routes.
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]

@@ -123,6 +123,9 @@ proc clear_nets {names with_hold skew_plan trim_plan} {
       }
     }
   }
+  foreach net [nets_split_on_pins] {
+    lappend names [$net getName]
+  }
   set cleared 0
   foreach name [lsort -unique $names] {
     set net [find_net $name]
@@ -160,6 +163,7 @@ utl::info FLW 973 "route_mend: [file tail $report], $left violations on [llength
 # in top-route-8 at a queue register of the feature decoder whose neighbour
 # on the same net got a delay cell, which made the shared net faster.
 source $::env(HERSE_ROOT)/flow/herse_top/hold_buffers.tcl
+source $::env(HERSE_ROOT)/flow/herse_top/pin_splits.tcl
 source $::env(HERSE_ROOT)/flow/herse_top/port_skew.tcl
 source $::env(HERSE_ROOT)/flow/herse_top/clock_trim.tcl
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
