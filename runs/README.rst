@@ -922,6 +922,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `slice_clock_tree.rst`_
+   * - drt1231-crop
+     - herse_top, 777 cells cut from top-route-6
+     - detailed route of the window of the DRT-1231 stop: stops as cut, routes clean with the cut net's wire taken off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 777
+     - 
+     - `drt1231.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -967,3 +978,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _ci_time.rst: ci_time.rst
 .. _slice_clock_tree.rst: slice_clock_tree.rst
 .. _top_clock_balance.rst: top_clock_balance.rst
+.. _drt1231.rst: drt1231.rst

@@ -84,7 +84,7 @@ The top's figures come from top-route-11 and top-signoff-11, built by `make view
 - The slice's clock gates do not sit at one depth (83.3 to 197.2 ps at SS): a gate sits as early as its branch is deep, and moving the shallow gates down to the BIST gate's depth would put their enables 40 ps tighter. The slice keeps its own copy of the balance script until its tree is built again with `flow/common/clock_balance.tcl`, which the top uses.
 - The RTL comparison failed in the whole runs top-signoff-5 to top-signoff-11 after 33 to 38 minutes on its first read. The top's synthesis now keeps the RTL's register names (`flow/herse_top/synth_canonicalize.tcl`): 10,824 flops carry their register's name where 10,303 did, and run alone on the synthesized netlist the check proves with its first read in 306 s (268 s on the old names). Whether the first read now ends in time in a whole run needs the next whole run; until then the row stays `tool:` with its evidence.
 - Flat timing on top-route-11 read -4.5 ps of hold at FF from `scan_in[6]` into a scan input of `u_slice[3]` and -2.1 ps on the feature stream's inputs, where signoff meets hold. The script counts the port budgets from a mean arrival that takes in the slices' registers. The balanced tree puts the top's registers and the slices' flops on one window, which brings the two references together, but that is to be measured on top-route-12.
-- The post-route stage's detailed route stopped on a pin without access point (DRT-1231) in top-route-8, on a register it had not touched, and the re-placement that follows costs 45 of the stage's 93 minutes. The cause is not known yet.
+- The post-route stage's detailed route stopped on a pin without access point (DRT-1231) in top-route-7 and top-route-8. The cause is a wire that an older route left cut on a gcell line inside a pin of its own net, on the edge of a third-pass routing window (`runs/drt1231.rst`, reproduced on a cropped copy). The post-route and mend stages now route such nets again (`flow/herse_top/pin_splits.tcl`); the fix has not yet run in a whole stage.
 - The top's post-route stage is now split by step (`route_eco.tcl` and six `eco_*.tcl` files) with one copy of the hold-buffer procedures, shared with the mend stage. The split was compared with the old script on stubbed OpenROAD commands only (330 runs, identical commands, messages and files); its first real run is top-route-12's post-route stage.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
 - The top bench's six runs take about 100 s inside signoff, over the 40 s that keeps gate-level and mutant runs short (`runs/ci_time.rst`). The workload alone is one full-batch timestep of about 1.05 million cycles, and no simulator option tried brought it down.
