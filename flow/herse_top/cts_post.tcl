@@ -160,7 +160,7 @@ foreach x [dict keys $columns] {
 # trunk: port, root, down the channel every TOP_SLICE_BUFFER_PITCH um, hub
 set pitch $::env(TOP_SLICE_BUFFER_PITCH)
 set head_net [clock_net clk_core_slices_head]
-clock_buffer clkbuf_slices_delay_0 [expr {$port_x - 1.0}] [expr {$port_y - 3.0}] $port_net $head_net
+set slice_head [clock_buffer clkbuf_slices_delay_0 [expr {$port_x - 1.0}] [expr {$port_y - 3.0}] $port_net $head_net]
 set net $head_net
 set y [expr {$port_y - 3.0}]
 set stage 0
@@ -221,6 +221,22 @@ estimate_parasitics -placement
 
 odb::dbNet_destroy $slice_clock
 set slice_pins [get_pins u_slice*/clk_core]
+
+# Register tree behind a buffer of its own beside the port
+# The port's driving cell is a BUFx2. In the first run on the placement of
+# 83d9505 the port net ran 70 um to the register tree's first cell, and the
+# slice branch's first buffer saw the clock 53 ps after the port instead of
+# 26 ps, which every slice pin carried.
+set tree_net [clock_net clk_core_tree_head]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $slice_head} {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+}
+clock_buffer clkbuf_tree_head [expr {$port_x + 1.0}] [expr {$port_y - 3.0}] $port_net $tree_net
+detailed_placement
+estimate_parasitics -placement
 
 # Whole tree balanced from the top down, with each slice pin counted
 # TOP_SLICE_LATENCY_PS later than it is
