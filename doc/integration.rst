@@ -166,6 +166,10 @@ BIST tests all 36 SRAMs with March C- at speed. To run it:
 2. Send a BIST start packet on the feature stream. ``tready`` stays low while the test runs.
 3. Read the BIST result packet on the result stream. It holds one pass bit for each SRAM and an all-passed bit.
 
+On the final netlists of the top and its eight slices in one gate-level simulation, all 36 pass bits read 1, and a
+fault planted in one SRAM drops exactly its own bit (bist-gate-1, ``make check-bist-gate``). The test takes 10,269
+core cycles. The bit order is given with that run's record in the project's run table.
+
 A BIST start that arrives while the engine is busy is refused, and no BIST result packet follows. The refusal is
 flagged in the next status packet, which comes only once a stream is admitted again. BIST leaves the SRAM contents
 undefined and discards the loaded weight tiles, so the next stream starts from fetched tiles and a zero state as
@@ -177,8 +181,10 @@ Power
 VDD and VSS bumps alternate on a 50 um checkerboard over the whole block, the first at (25, 25) um from the lower left
 corner, 78 sites in all. M8 and M9 inside the block carry power only. The static IR limit of 3% per rail at 1.25 times
 power-virus power is counted from the bumps, so the drop in the package and the chip's supply comes on top of it. Our
-estimate of virus power is about 340 mW (1.7 W/mm2), of which the SRAMs take 125.6 mW. That figure is an estimate until
-the workload activity is measured on the final netlist.
+estimate of virus power is about 340 mW (1.7 W/mm2), of which the SRAMs take 125.6 mW. With the slice's measured virus
+power and the top's power from the workload on its routed layout, the engine draws 228 mW with the SRAMs at their
+specified power, and the flat static drop at 1.25 times that is 1.41% on VDD and 1.08% on VSS (flat-ir-16). Per-rail
+maps of that run come with the hand-off. The SRAM figures rest on their typical-only model and are estimates.
 
 Hand-off views
 --------------
