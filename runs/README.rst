@@ -933,6 +933,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 777
      - 
      - `drt1231.rst`_
+   * - ci-rehearsal-3
+     - both levels
+     - ``make ci`` from a fresh clone of 1f23b62 with an empty HOME at NUM_CORES=8, with the survivor tests, the top's placement beside it: 958 s, every check as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_time.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -166,3 +166,13 @@ signoff's build of the workload ran in 37.1 s, against 24.9 s for our own build
 with the project's models, and our own build took 66.8 s for all five runs. With
 the workload kept at one full-batch timestep, the simulator options cannot
 bring the bench to 40 s.
+
+With the survivor tests
+-----------------------
+
+The new survivor tests add a sixth top run (``queue``) and lengthen three
+others (``doc/verification.rst``). ci-rehearsal-3 ran ``.ci/run`` with an empty
+HOME on a fresh clone of 1f23b62 at NUM_CORES=8 while the top's placement ran
+beside it at eight threads, and passed in 958 s (``ci: make ci passed in 958
+s``). The top's mutant check took 897 s of it. Its mutants now die sooner,
+since 29 of 30 are caught, which more than pays for the longer bench.
