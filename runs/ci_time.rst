@@ -174,5 +174,7 @@ The new survivor tests add a sixth top run (``queue``) and lengthen three
 others (``doc/verification.rst``). ci-rehearsal-3 ran ``.ci/run`` with an empty
 HOME on a fresh clone of 1f23b62 at NUM_CORES=8 while the top's placement ran
 beside it at eight threads, and passed in 958 s (``ci: make ci passed in 958
-s``). The top's mutant check took 897 s of it. Its mutants now die sooner,
-since 29 of 30 are caught, which more than pays for the longer bench.
+s``). The top's mutant check took 897 s of it. We read the shorter time as
+the survivors' share: with 29 of 30 mutants caught, fewer of them run the
+whole bench, but the load beside the two rehearsals differed, so they do not
+compare exactly.
