@@ -68,6 +68,33 @@ from SS to FF than the SLVT tree buffers. Trial c takes every decision at both
 corners. What is left at FF are registers that are early at FF but not at SS,
 which no pad can move without passing the SS target.
 
+First run on the new synthesis (top-route-12)
+---------------------------------------------
+
+top-route-12 is ``make views-top`` at 10 threads from the synthesis of 83d9505
+(the RTL's register names kept) and slice-route-5's views. Its first
+clock-tree stage put the slice pins at 378 to 395 ps on the estimate, 33 ps
+later than in the trials. The slice branch's first buffer saw the clock
+53.2 ps after the port instead of 25.6 ps: on this placement the port net ran
+70 um to the register tree's first cell, and the port's driving cell is a
+BUFx2. The register tree now hangs on a buffer of its own beside the port
+(963f82f), and the stage was run again:
+
+.. code-block:: text
+
+    [INFO FLW-0991] clock balance: 220 series buffers removed
+    [INFO FLW-0990] clock balance after removal, late: 9494 sinks 355.0 ps (...) to 628.2 ps (u_slice\[7\]/clk_core), skew 273.2 ps
+    [INFO FLW-0993] clock balance: 306 pads of BUFx4_ASAP7_75t_L
+    [INFO FLW-0990] clock balance after padding, late: 9494 sinks 598.7 ps (...) to 647.8 ps (...), skew 49.2 ps
+    [INFO FLW-0990] clock balance after padding, early: 9494 sinks 341.3 ps (...) to 384.2 ps (...), skew 42.9 ps
+    [INFO FLW-0971] cts_post: u_slice[0]/clk_core arrival 359.6 ps
+    [INFO FLW-0971] cts_post: u_slice[1]/clk_core arrival 335.3 ps
+
+The timing repair after the tree found 229 setup and 11,229 hold endpoints
+and inserted 1,496 hold buffers, and the stage ended at -0.06 ps of setup and
+-24.2 ps of hold on its own estimate. Hold is repaired again after global
+routing.
+
 What is open
 ------------
 
