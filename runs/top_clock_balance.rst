@@ -95,6 +95,55 @@ and inserted 1,496 hold buffers, and the stage ended at -0.06 ps of setup and
 -24.2 ps of hold on its own estimate. Hold is repaired again after global
 routing.
 
+Our clock-tree script on that stage's database, on placement estimates
+(``CLOCK_TREE_TOP_SPEF=placement``) and with the SDC's 5% derates, read:
+
+.. code-block:: text
+
+    herse_top func SS FAIL: 30614 clock pins over 600 ps, latest 678.3 ps; skew 101.0 ps over 100 ps
+      (1 pins outside the best window), insertion 577.3 to 678.3 ps
+    herse_top func FF FAIL: skew 108.2 ps over 100 ps (1 pins outside the best window), insertion 382.3 to 490.5 ps
+    top share: slice pins at 344.0 to 383.1 ps (budget 280), spread 39.1 ps (budget 40)
+
+The same script on top-route-9's final database, once on placement estimates
+and once on its extraction, gives the scale of the estimate: the slice pins
+read 362.7 to 390.5 ps against 301.7 to 316.8 ps extracted, the latest
+register 730.8 against 626.5 ps, and the skew at SS 139.0 against 105.5 ps.
+Scaled alike, top-route-12's tree would land near 581 ps and 77 ps at SS and
+94 ps at FF once routed. That is an estimate; only the extraction of the routed
+top counts.
+
+Two variants were tried on a copy of the same placement, without the timing
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - registers SS / FF (ps)
+     - through the hierarchy SS / FF (ps)
+   * - top-route-12
+     - as committed
+     - 66.7 / 76.6
+     - 101.0 / 108.2
+   * - d
+     - a detailed placement before each reading of the tree
+     - 61.2 / 68.5
+     - 94.3 / 98.6
+   * - e
+     - as d, with RVT pads (BUFx4_ASAP7_75t_R)
+     - balance's own reading 60.4 / 58.8
+     - not read
+
+The pads overlap on their cell's site until legalized, so the balance read
+49.2 ps at SS where the legalized tree held more. Trial d reads the tree after
+a detailed placement in each round. It is not in the flow yet, because the
+change would send top-route-12 back to the clock-tree stage while its global
+route runs. RVT pads were tried because the slices' own trees, in LVT, speed
+up more from SS to FF than the top's SLVT buffers, so the slices' flops come
+early at FF. Their larger step at SS left more skew, and they were dropped.
+
 What is open
 ------------
 
