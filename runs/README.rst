@@ -944,6 +944,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `ci_time.rst`_
+   * - top-route-12
+     - herse_top
+     - ``make views-top`` at 10 threads from 963f82f with slice-route-5's views: clock-tree stage with the balance, 306 pads, 1,496 hold buffers; our clock-tree script on its estimate 577.3 to 678.3 ps at SS, skew 101.0 / 108.2 ps (SS / FF); global route running at the stop
+     - -0.06 (own estimate)
+     - 
+     - -24.2 (own estimate)
+     - 
+     - 
+     - 63,240
+     - 9,091 cells
+     - `top_clock_balance.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
