@@ -302,24 +302,27 @@ this.
      - 100
 
 The top's own registers and SRAMs are balanced to the latency measured on the routed slice, not to its budget.
-After the tree builder the top's flow moves each leaf buffer to the centre of its registers, gives each slice clock
-pin a buffer beside it, and balances the branches behind each clock gate against the free registers: early groups get
-delay buffers ahead of their gate or leaf, and a late gate moves to an earlier clock net nearby
-(``flow/herse_top/clock_balance.tcl``). After routing, the post-route stage reads the extracted arrivals at SS and FF
-and takes out single-load buffers above late branches or puts a delay buffer ahead of early leaves and gates, where no
-near-critical setup or hold path loses slack (``flow/herse_top/clock_eco.py``). Registers more than 30 um from their
-leaf buffer get a leaf buffer of their own. The routes of the changed clock nets keep no non-default rule: the tree's
-double spacing is taken off every clock net before the post-route stage routes, since the router applied it to the vias
-that the first route had dropped on clock pins beside the supply rails and could not clear them. Registers that are
-still later than the port window after that stage get an earlier feed of their branch in the mend stage: its first
-buffer moves to a net up to three stages higher on the same branch, where the new wire is no longer than the one it
-replaces, with setup and the hold of the paths they launch settled before the edit (``flow/herse_top/port_skew.tcl``).
-The same stage then takes twelve clock buffers out of the routed tree: two of the three delay buffers at the root of
-the top's register tree, a pad or the tap of each pair of slice clock pins, and delay buffers on the top's latest
-branches. Before the edit it reads those buffers as zero delay, moves the data cells of paths left under 10 ps of
-setup to SLVT, and gives the hold misses delay cells (``flow/herse_top/clock_trim.tcl``). ``make clock-trim-plan``
-chooses the buffers from the routed tree, the near-critical paths and the slice's own arrivals
-(``scripts/clock_trim_plan.py``); the list in ``flow/route.mk`` came from top-route-9.
+Both levels balance their trees after the tree builder in the same way. Buffers whose only load is another tree cell
+close by, and the root buffer below each clock gate, are taken out, so that every branch starts as early as the
+builder made it. Then the tree is padded from the port down: a tree cell whose whole subtree ends earlier than the
+latest sink by at least one pad gets pads ahead of its clock input, and sinks of one net that are still early get a
+chain of pads of their own. The slice does this at SS (``flow/herse_slice/clock_balance.tcl``). The top does it at SS
+and FF at once and counts each slice clock pin as late as the slice's latest register behind it, 270 ps at SS and
+161 ps at FF on the routed slice (``flow/common/clock_balance.tcl``). Before that, the top's flow moves each leaf
+buffer to the centre of its registers, builds the slice branch (a trunk down the central channel, the spine, a tap per
+column and a buffer beside each slice pin), and gives the register tree a buffer of its own beside the port. No step
+names an instance, so a rebuilt tree runs unchanged. After routing, the post-route stage reads the extracted arrivals
+at SS and FF and takes out single-load buffers above late branches or puts a delay buffer ahead of early leaves and
+gates, where no near-critical setup or hold path loses slack (``flow/herse_top/clock_eco.py``). Registers more than
+30 um from their leaf buffer get a leaf buffer of their own. The routes of the changed clock nets keep no non-default
+rule: the tree's double spacing is taken off every clock net before the post-route stage routes, since the router
+applied it to the vias that the first route had dropped on clock pins beside the supply rails and could not clear
+them. Registers that are still later than the port window after that stage get an earlier feed of their branch in the
+mend stage: its first buffer moves to a net up to three stages higher on the same branch, where the new wire is no
+longer than the one it replaces, with setup and the hold of the paths they launch settled before the edit
+(``flow/herse_top/port_skew.tcl``). The mend stage can also take listed buffers out of the routed tree
+(``flow/herse_top/clock_trim.tcl``, proposed by ``make clock-trim-plan``). top-route-11 took twelve out that way;
+the list is now empty, since the tree is balanced before routing.
 ``clk_noc`` serves only the west end of the spine.
 
 Clock gates (``herse_clock_gate``) sit on each SRAM clock, the weight buffers' bias registers, the holding register,
