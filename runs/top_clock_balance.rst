@@ -144,6 +144,33 @@ route runs. RVT pads were tried because the slices' own trees, in LVT, speed
 up more from SS to FF than the top's SLVT buffers, so the slices' flops come
 early at FF. Their larger step at SS left more skew, and they were dropped.
 
+Global route of top-route-12
+----------------------------
+
+The global-route stage took 45.8 minutes at 10 threads. Its repair found 773
+slew misses and 1,097 hold endpoints (1,109 hold buffers, then 10 more), and
+it ended with hold at +20.0 ps and setup at -325.3 ps (TNS -81,746 ps) on the
+global-route estimate. A placement-estimate reading of its database puts the
+worst setup paths on clock gates and on the state-access unit's command
+registers of slices 7 and 3:
+
+.. code-block:: text
+
+    u_state_access/g_slice[7].u_command_gate/u_icg/ENA (ICGx5_ASAP7_75t_L)  1304.31 1513.53 -209.22 (VIOLATED)
+    u_tile_fetch/u_mover/u_pick_gate/u_icg/ENA (ICGx5_ASAP7_75t_L)          1311.17 1459.59 -148.42 (VIOLATED)
+    u_state_access/g_slice[7].command_unit[2]$_SDFF_PP0_/D                  1401.53 1549.37 -147.84 (VIOLATED)
+
+The worst one launches from a register at 618.5 ps and reaches the gate of
+slice 7's command registers, whose clock pin sits at 457.0 ps: with every
+register padded up to the slices' latency, a gate stays as early as the branch
+below it is deep, here 160 ps ahead of the registers. The data path adds an
+HB4 hold cell of 112.6 ps and three long wires of 85 to 128 ps towards the
+far east slice. The flows before this one missed such gates by up to 300 ps at
+the global route too and met setup after the post-route stage, whose clock
+edits delay early gates, but the balanced tree leaves those edits less room.
+Gates that sit late need shallower branches below them, for example a gate
+of its own for each leaf of a gated branch.
+
 What is open
 ------------
 
