@@ -955,6 +955,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 63,240
      - 9,091 cells
      - `top_clock_balance.rst`_
+   * - ci-rehearsal-4
+     - both levels
+     - ``make ci`` from a fresh clone of e859743 with an empty HOME at NUM_CORES=8, beside the top's detailed route: 738 s, every check as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_time.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

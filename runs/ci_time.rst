@@ -178,3 +178,6 @@ s``). The top's mutant check took 897 s of it. We read the shorter time as
 the survivors' share: with 29 of 30 mutants caught, fewer of them run the
 whole bench, but the load beside the two rehearsals differed, so they do not
 compare exactly.
+
+ci-rehearsal-4 ran the same way on a fresh clone of e859743, beside the top's
+detailed route at ten threads, and passed in 738 s.
