@@ -91,6 +91,8 @@ The top's figures come from top-route-11 and top-signoff-11, built by `make view
 - The top bench's six runs take about 100 s inside signoff, over the 40 s that keeps gate-level and mutant runs short (`runs/ci_time.rst`). The workload alone is one full-batch timestep of about 1.05 million cycles, and no simulator option tried brought it down.
 - Three mutant survivors remain (two at the slice, one at the top), and `doc/verification.rst` gives the reason from the design for each.
 - BIST on the final netlists (bist-gate-1) ran on the netlists of top-route-11 and slice-route-3; it must run again on the top-route-12 pair.
+- The flat IR of record (flat-ir-16) pairs top-route-11 with slice-route-5. Its highest drop sits on the clock root cluster of top-route-11's tree, which top-route-12 replaces, so the drop and the maps must be read again there. No grid change was made.
+- The slice's routed skew at SS (36.9 ps) leaves 3.1 ps of its 40 ps share, and its setup margin is +2.1 ps.
 
 ## RTL freeze
 
