@@ -136,3 +136,7 @@ after, so the top's long write-data wires to the far slices must close 65 ps
 more. The top is built
 again from the new views for that reason (top-route-12). Hold reads +0.8 ps
 into a slice and -2.5 ps at the top at FF in the same run.
+
+The slice's figures in ``runs/signoff.csv`` come from a second full run on
+slice-route-5 with ``--record`` at four threads (slice-signoff-5r), which
+passed the same 28 checks and wrote its 16 figures.
