@@ -946,7 +946,7 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - `ci_time.rst`_
    * - top-route-12
      - herse_top
-     - ``make views-top`` at 10 threads from 963f82f with slice-route-5's views: clock-tree stage with the balance, 306 pads, 1,496 hold buffers; our clock-tree script on its estimate 577.3 to 678.3 ps at SS, skew 101.0 / 108.2 ps (SS / FF); global route in 45.8 min, 1,119 hold buffers, setup -325.3 ps and hold +20.0 ps on its estimate; detailed route running at the stop
+     - ``make views-top`` at 10 threads from 963f82f with slice-route-5's views: clock-tree stage with the balance, 306 pads, 1,496 hold buffers; our clock-tree script on its estimate 577.3 to 678.3 ps at SS, skew 101.0 / 108.2 ps (SS / FF); global route in 45.8 min, 1,119 hold buffers, setup -325.3 ps and hold +20.0 ps on its estimate; detailed route 0 violations in 60.3 min, 1,448,843 um; first extraction: setup -314.7 ps, hold -5.8 ps, the top's registers 550.9 to 675.6 ps at SS (124.7 ps apart); post-route stage running at the stop
      - -0.06 (own estimate)
      - 
      - -24.2 (own estimate)

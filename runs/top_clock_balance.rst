@@ -171,6 +171,36 @@ edits delay early gates, but the balanced tree leaves those edits less room.
 Gates that sit late need shallower branches below them, for example a gate
 of its own for each leaf of a gated branch.
 
+Detailed route and the first extraction
+---------------------------------------
+
+Detailed route: 0 violations after 6 passes (21,443 after the first),
+1,448,843 um of wire, 60.3 minutes at 10 threads. ``runs/top_route12.png``
+shows the routed top before the post-route stage, drawn as the README's
+picture is.
+
+The post-route stage's first extraction (the flow's own, at SS, without
+derates) shows that the balance did not survive routing:
+
+.. code-block:: text
+
+    [INFO FLW-0951] route_eco routed: setup -314.7 ps, hold -5.8 ps, 9 slew and 0 capacitance misses,
+      registers 550.9 to 675.6 ps around 582.3, 100 over 45.5 ps
+    [INFO FLW-0958] route_eco: clock round 0, 43 cells swapped, 0 early leaves kept for setup,
+      registers 517.8 to 625.7 ps around 558.6, 26 over 45.5 ps
+    [INFO FLW-0951] route_eco sized: setup -180.3 ps, hold -14.8 ps, 6 slew and 0 capacitance misses,
+      registers 517.8 to 625.7 ps around 557.5, 26 over 45.5 ps
+
+The top's registers spread over 124.7 ps on the extraction, where the
+balance had read 49.2 ps on placement estimates, and they came out later, not
+earlier, than the estimate, unlike top-route-9's tree. The pads and the leaf
+pads behind early sinks were placed and judged on the placement estimate; what
+routing did to them was not traced pad by pad. The stage was still running at
+the stop, so its end, the mend stage, the final stage and the sign-off of this
+top were not reached. The next step is to judge the balance on the global
+route's parasitics (after ``grt_post.tcl``) and correct it there before the
+detailed route, as the trials could not show.
+
 What is open
 ------------
 
