@@ -80,7 +80,7 @@ Keep `build/` as a link to a folder outside the checkout.
 The top's figures come from top-route-11 and top-signoff-11, built by `make views-top` at 12 threads from the files of 44d46cd (RTL as last changed in ca736e0, placement of top-route-5, post-route stage of fff3fd8). The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). The head of main changes the top's synthesis, clock tree and mend stage, and its first top run (top-route-12) had not finished when this was written.
 
 - The top has not been built and signed off with the slice of record. top-route-11 carries slice-route-3 in its GDS and was timed against that slice's views. The new slice tree moved its input setup arcs by up to 65 ps (`runs/slice_clock_tree.rst`), so the top's long write-data wires to the far slices must close that much more in top-route-12.
-- The top's tree at the clock-tree stage of top-route-12 reads, with our clock-tree script on placement estimates, 577.3 to 678.3 ps through the hierarchy at SS with 101.0 ps of skew, and 108.2 ps of skew at FF (`runs/top_clock_balance.rst`). The same script on top-route-9's final database read its estimate 15 to 32% over its extraction, which would put top-route-12 near 581 ps, 77 ps and 94 ps once routed; only its extraction will tell. A balance that legalizes the pads between readings took the estimate to 94.3 and 98.6 ps in a trial, but it is not in the flow yet, since it would send top-route-12 back to the clock-tree stage. The slice pins sit 344 to 383 ps from the port on the estimate, over the top's 280 ps share, and the slice branch sets the latency of the whole tree. The trim step and `make clock-trim-plan` stay in the flow with an empty list until a routed top meets the figures without them.
+- The top's tree at the clock-tree stage of top-route-12 reads, with our clock-tree script on placement estimates, 577.3 to 678.3 ps through the hierarchy at SS with 101.0 ps of skew, and 108.2 ps of skew at FF (`runs/top_clock_balance.rst`). On top-route-9's final database the same script read its estimate 15 to 32% over its extraction, but top-route-12's first extraction came out later and wider than its estimate (next item), so that scale does not carry over. A balance that legalizes the pads between readings took the estimate to 94.3 and 98.6 ps in a trial, but it is not in the flow yet, since it would send top-route-12 back to the clock-tree stage. The slice pins sit 344 to 383 ps from the port on the estimate, over the top's 280 ps share, and the slice branch sets the latency of the whole tree. The trim step and `make clock-trim-plan` stay in the flow with an empty list until a routed top meets the figures without them.
 - top-route-12 routed with 0 violations (1,448,843 um, `runs/top_route12.png`), but on the post-route stage's first extraction its registers spread over 124.7 ps at SS (550.9 to 675.6 ps without derates) and setup read -314.7 ps, so the balance at the clock-tree stage did not hold through routing; it has to be judged and corrected on the global route's parasitics. The post-route stage was running at the stop.
 - top-route-12's global route ended at -325.3 ps of setup on its estimate, on clock-gate enables and on the state-access unit's command registers of the far slices: with every register padded up to the slices' latency, a gate sits as early as its branch is deep, 160 ps ahead of the registers for slice 7's command gate (`runs/top_clock_balance.rst`). The earlier flows missed such gates by up to 300 ps at the same point and met setup after the post-route stage; whether this one does is open.
 - The slice's clock gates do not sit at one depth (83.3 to 197.2 ps at SS): a gate sits as early as its branch is deep, and moving the shallow gates down to the BIST gate's depth would put their enables 40 ps tighter. The slice keeps its own copy of the balance script until its tree is built again with `flow/common/clock_balance.tcl`, which the top uses.
