@@ -75,6 +75,7 @@ views-slice: final-slice
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/herse_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/herse_slice.spef
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/herse_slice.sdc
+	for mode in func shift bist; do cp flow/herse_slice/$$mode.sdc $(SLICE_VIEWS)/herse_slice_$$mode.sdc; done
 
 signoff-slice: views-slice
 	signoff run signoff/herse_slice.toml -j $(NUM_CORES) --out build/signoff/route.slice
@@ -156,6 +157,34 @@ TOP_MEND_SKEW_SETUP_FLOOR_PS ?= 10
 TOP_MEND_TRIM_CELLS ?=
 TOP_MEND_TRIM_SETUP_FLOOR_PS ?= 10
 TOP_MEND_TRIM_SLVT_ROUNDS ?= 4
+# Leaves whose port registers lie earlier than the clock window less
+# TOP_MEND_EARLY_CATCH_PS get a buffer in front, the first of
+# TOP_MEND_EARLY_CELLS that brings them inside the window less
+# TOP_MEND_EARLY_MARGIN_PS at SS and FF (mend_edits.tcl). The catch stands
+# above the 1 to 3 ps by which this estimate and sign-off differed on
+# top-route-13.
+TOP_MEND_EARLY ?= 1
+TOP_MEND_EARLY_CATCH_PS ?= 10
+TOP_MEND_EARLY_MARGIN_PS ?= 10
+TOP_MEND_EARLY_SETUP_FLOOR_PS ?= 20
+TOP_MEND_EARLY_CELLS ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Nets of half-perimeter over TOP_MEND_SLEW_MIN_UM with an input, slice
+# pins included, over the library's 320 ps transition limit less
+# TOP_MEND_SLEW_MARGIN percent get the resizer's repair, with a repeater at
+# least every TOP_MEND_SLEW_MAX_UM (mend_edits.tcl). At 10% and no length
+# limit, top-route-14a left 5 pins over the limit on the final extraction.
+TOP_MEND_SLEW ?= 1
+TOP_MEND_SLEW_LIMIT_PS ?= 320
+TOP_MEND_SLEW_MARGIN ?= 20
+TOP_MEND_SLEW_MIN_UM ?= 50
+TOP_MEND_SLEW_MAX_UM ?= 100
+# Rounds on the extracted wires after the mend's routes: nets of
+# half-perimeter over TOP_MEND_SLEW_CHECK_MIN_UM with an input over the
+# limit less TOP_MEND_SLEW_CHECK_MARGIN percent are repaired and routed
+# again. top-route-14 left 5 repeater inputs at 322 to 383 ps without them.
+TOP_MEND_SLEW_ROUNDS ?= 2
+TOP_MEND_SLEW_CHECK_MARGIN ?= 5
+TOP_MEND_SLEW_CHECK_MIN_UM ?= 20
 TOP_ECO_VARS = TOP_ECO_RESIZE=$(TOP_ECO_RESIZE) TOP_ECO_SETUP_TARGET_PS=$(TOP_ECO_SETUP_TARGET_PS) TOP_ECO_SIZE_SLEW_PS=$(TOP_ECO_SIZE_SLEW_PS) \
   TOP_ECO_CLOCK=$(TOP_ECO_CLOCK) TOP_ECO_CLOCK_MARGIN_PS=$(TOP_ECO_CLOCK_MARGIN_PS) \
   TOP_ECO_CLOCK_EDITS=$(TOP_ECO_CLOCK_EDITS) TOP_ECO_CLOCK_SETUP_LIST_PS=$(TOP_ECO_CLOCK_SETUP_LIST_PS) \
@@ -201,6 +230,7 @@ route-top: cts-top
 	  -- cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_out.odb
 	$(stage) --name top-route-mend --stamp $(TOP)/route_mend.stamp --after $(TOP)/route_eco_copy.stamp \
 	  --inputs $(TOP_ROUTE) flow/herse_top/route_mend.tcl flow/herse_top/pin_splits.tcl flow/herse_top/hold_buffers.tcl flow/herse_top/port_skew.tcl flow/herse_top/clock_trim.tcl flow/herse_top/grt_pre.tcl \
+	    flow/herse_top/mend_edits.tcl flow/herse_top/eco_common.tcl flow/common/extract.tcl flow/common/via_rc.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc --log $(TOP)/route_mend.log \
 	  -- $(call orfs_route,herse_top,run RUN_SCRIPT=$(CURDIR)/flow/herse_top/route_mend.tcl \
 	    RUN_LOG_NAME_STEM=5_5_route_mend MEND_ODB=5_4_eco_out.odb TOP_MEND_ROUNDS=$(TOP_MEND_ROUNDS) \
@@ -208,7 +238,13 @@ route-top: cts-top
 	    TOP_MEND_SKEW=$(TOP_MEND_SKEW) TOP_MEND_SKEW_CATCH_PS=$(TOP_MEND_SKEW_CATCH_PS) \
 	    TOP_MEND_SKEW_MARGIN_PS=$(TOP_MEND_SKEW_MARGIN_PS) TOP_MEND_SKEW_SETUP_FLOOR_PS=$(TOP_MEND_SKEW_SETUP_FLOOR_PS) \
 	    TOP_MEND_TRIM_CELLS="$(TOP_MEND_TRIM_CELLS)" TOP_MEND_TRIM_SETUP_FLOOR_PS=$(TOP_MEND_TRIM_SETUP_FLOOR_PS) \
-	    TOP_MEND_TRIM_SLVT_ROUNDS=$(TOP_MEND_TRIM_SLVT_ROUNDS))
+	    TOP_MEND_TRIM_SLVT_ROUNDS=$(TOP_MEND_TRIM_SLVT_ROUNDS) TOP_MEND_EARLY=$(TOP_MEND_EARLY) \
+	    TOP_MEND_EARLY_CATCH_PS=$(TOP_MEND_EARLY_CATCH_PS) TOP_MEND_EARLY_MARGIN_PS=$(TOP_MEND_EARLY_MARGIN_PS) \
+	    TOP_MEND_EARLY_SETUP_FLOOR_PS=$(TOP_MEND_EARLY_SETUP_FLOOR_PS) TOP_MEND_EARLY_CELLS="$(TOP_MEND_EARLY_CELLS)" \
+	    TOP_MEND_SLEW=$(TOP_MEND_SLEW) TOP_MEND_SLEW_LIMIT_PS=$(TOP_MEND_SLEW_LIMIT_PS) \
+	    TOP_MEND_SLEW_MARGIN=$(TOP_MEND_SLEW_MARGIN) TOP_MEND_SLEW_MIN_UM=$(TOP_MEND_SLEW_MIN_UM) \
+	    TOP_MEND_SLEW_MAX_UM=$(TOP_MEND_SLEW_MAX_UM) TOP_MEND_SLEW_ROUNDS=$(TOP_MEND_SLEW_ROUNDS) \
+	    TOP_MEND_SLEW_CHECK_MARGIN=$(TOP_MEND_SLEW_CHECK_MARGIN) TOP_MEND_SLEW_CHECK_MIN_UM=$(TOP_MEND_SLEW_CHECK_MIN_UM))
 
 final-top: route-top
 	$(stage) --name top-final --stamp $(TOP)/final.stamp --after $(TOP)/route_mend.stamp \
@@ -234,6 +270,7 @@ views-top: final-top
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/herse_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/herse_top.spef
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS)/herse_top.sdc
+	for mode in func shift bist; do cp flow/herse_top/$$mode.sdc $(TOP_VIEWS)/herse_top_$$mode.sdc; done
 
 signoff-top: views-top
 	signoff run signoff/herse_top.toml -j $(NUM_CORES) --out build/signoff/route.top

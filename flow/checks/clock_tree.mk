@@ -1,4 +1,4 @@
-# Core-clock insertion delay and skew at SS and FF, the slice alone and the top
+# Core-clock insertion delay and skew at SS, FF and TT, the slice alone and the top
 # through the hierarchy, and the clock-tree slew where an SDC limits it
 #
 # make check-clock-tree [LEVEL=herse_slice|herse_top] [CLOCK_TREE_SLICE_ODB=...] [CLOCK_TREE_TOP_ODB=...]
@@ -29,10 +29,11 @@ clock_tree_session = \
 	verdict=$$(tail -n 1 $(CLOCK_TREE_OUT)/$(1)_$(3)_$(2).txt 2>/dev/null | sed -n 's/^clock_tree: \(PASS\|FAIL\) \([^:]*\): /\2 \1: /p'); \
 	verdict=$${verdict:-"$(1) $(3) $(2) FAIL: the session gave no verdict (see $(CLOCK_TREE_OUT)/$(1)_$(3)_$(2).log)"}
 
-# the functional session at both corners, and a session for each other mode
-# whose SDC sets a clock-path slew limit
+# the functional session at each corner, and a session for each other mode
+# whose SDC sets a clock-path slew limit. TT is read for the integration
+# notes, which give the latency at every corner.
 clock_tree_level = \
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(call clock_tree_session,$(1),$${corner},func,$(2),$(3)); \
 	  $(if $(4),verdicts="$$verdicts; $$verdict";) \
 	  for mode in shift bist; do \

@@ -7,7 +7,9 @@
 # router's report, keeps the nets' guides, and routes them again, so that
 # the router starts those nets from nothing instead of from the shapes it
 # could not mend, and the cells that the stage added on those nets are placed
-# again with more room. The stage reads MEND_ODB and writes 5_route.odb.
+# again with more room. The first round also delays early port registers
+# and repairs long input nets (mend_edits.tcl). The stage reads MEND_ODB and
+# writes 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MEND_ODB) 5_route.sdc
@@ -74,10 +76,46 @@ proc added_cells {names} {
 # sites on each side (the stage placed them with one), the wires of the named
 # nets and of the moved cells' nets come off, and the incremental global
 # router gives the moved cells' nets new guides.
-proc clear_nets {names with_hold skew_plan trim_plan} {
+proc clear_nets {names with_hold skew_plan trim_plan edits} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set cells [added_cells $names]
+  # early port registers and long input nets (mend_edits.tcl), ahead of the
+  # hold buffers, which then read the new clock arrivals and repeaters. EDITS
+  # is a dict: early (0 or 1), slew (the nets to repair, or "auto" for
+  # those that slew_nets finds) and hold (1 where the edits call for the
+  # round's hold buffers; add_hold_buffers names its cells from 1 in each
+  # call, so it runs once in the stage).
+  if {[dict size $edits] > 0} {
+    set new_cells {}
+    if {[dict get $edits early]} {
+      lappend new_cells {*}[early_clocks $::env(TOP_MEND_EARLY_CATCH_PS) $::env(TOP_MEND_EARLY_MARGIN_PS) \
+        $::env(TOP_MEND_EARLY_SETUP_FLOOR_PS) $::env(TOP_MEND_EARLY_CELLS)]
+      set ::mend_early [llength $new_cells]
+    }
+    set nets [dict get $edits slew]
+    if {$nets eq "auto"} {
+      set nets [slew_nets $::env(TOP_MEND_SLEW_LIMIT_PS) $::env(TOP_MEND_SLEW_MARGIN) $::env(TOP_MEND_SLEW_MIN_UM)]
+    }
+    if {[llength $nets] > 0} {
+      lassign [repair_slew_nets $nets $::env(TOP_MEND_SLEW_LIMIT_PS) $::env(TOP_MEND_SLEW_MARGIN) \
+        $::env(TOP_MEND_SLEW_MAX_UM)] slew_cells slew_names
+      lappend ::mend_slew [list [llength $nets] [llength $slew_cells]]
+      lappend new_cells {*}$slew_cells
+      lappend names {*}$slew_names
+    }
+    foreach inst $new_cells {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+    lappend cells {*}$new_cells
+    if {[llength $new_cells] > 0 && [dict get $edits hold]} {
+      set with_hold 1
+    }
+  }
   set extra [dict create]
   if {[dict size $skew_plan] > 0} {
     set extra [dict get $skew_plan extra]
@@ -166,6 +204,10 @@ source $::env(HERSE_ROOT)/flow/herse_top/hold_buffers.tcl
 source $::env(HERSE_ROOT)/flow/herse_top/pin_splits.tcl
 source $::env(HERSE_ROOT)/flow/herse_top/port_skew.tcl
 source $::env(HERSE_ROOT)/flow/herse_top/clock_trim.tcl
+source $::env(HERSE_ROOT)/flow/herse_top/mend_edits.tcl
+source $::env(HERSE_ROOT)/flow/herse_top/eco_common.tcl
+set ::mend_early 0
+set ::mend_slew {}
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 set hold_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
 if {[file exists $hold_spef] && [file mtime $hold_spef] >= [file mtime $spef]} {
@@ -214,19 +256,53 @@ if {[dict size $trim_plan] > 0} {
     [llength [dict get $trim_plan swapped]] [dict get $trim_plan setup] [dict get $trim_plan hold]]
 }
 
-for {set round 1} {($left > 0 || $with_hold || [dict size $skew_plan] > 0 || [dict size $trim_plan] > 0) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
-  clear_nets $names $with_hold $skew_plan $trim_plan
-  set with_hold 0
-  set skew_plan [dict create]
-  set trim_plan [dict create]
-  set report $::env(REPORTS_DIR)/5_5_mend_${round}_drc.rpt
-  file delete -force $report
-  detailed_route -output_drc $report {*}$arguments
-  if {![file exists $report]} {
-    error "route_mend: the router wrote no report $report"
+set edits [dict create]
+if {$::env(TOP_MEND_EARLY) || $::env(TOP_MEND_SLEW)} {
+  set edits [dict create early $::env(TOP_MEND_EARLY) slew [expr {$::env(TOP_MEND_SLEW) ? "auto" : {}}] hold 1]
+}
+proc mend_rounds {label names with_hold skew_plan trim_plan edits arguments} {
+  set left 0
+  for {set round 1} {($round == 1 || $left > 0) && $round <= $::env(TOP_MEND_ROUNDS)} {incr round} {
+    clear_nets $names $with_hold $skew_plan $trim_plan $edits
+    set edits [dict create]
+    set with_hold 0
+    set skew_plan [dict create]
+    set trim_plan [dict create]
+    set report $::env(REPORTS_DIR)/5_5_mend_${label}${round}_drc.rpt
+    file delete -force $report
+    detailed_route -output_drc $report {*}$arguments
+    if {![file exists $report]} {
+      error "route_mend: the router wrote no report $report"
+    }
+    lassign [report_nets $report] left names
+    utl::info FLW 973 "route_mend: round $label$round, $left violations on [llength $names] nets"
   }
-  lassign [report_nets $report] left names
-  utl::info FLW 973 "route_mend: round $round, $left violations on [llength $names] nets"
+  return $left
+}
+if {$left > 0 || $with_hold || [dict size $edits] > 0 || [dict size $skew_plan] > 0 || [dict size $trim_plan] > 0} {
+  set left [mend_rounds "" $names $with_hold $skew_plan $trim_plan $edits $arguments]
+}
+
+# Slew on the extracted wires. The resizer sizes its repeaters on its own
+# wire model, and on top-route-14 the routed wires left 5 inputs of its
+# repeaters at 322 to 383 ps (limit 320). Each round extracts the mended
+# database, repairs the nets with an input over the limit less
+# TOP_MEND_SLEW_CHECK_MARGIN percent on those parasitics, and routes them.
+set slew_round 0
+while {$::env(TOP_MEND_SLEW) && $left == 0 && $slew_round < $::env(TOP_MEND_SLEW_ROUNDS)} {
+  incr slew_round
+  set odb $::env(RESULTS_DIR)/5_5_mend_slew_${slew_round}.odb
+  set extracted $::env(RESULTS_DIR)/5_5_mend_slew_${slew_round}.spef
+  orfs_write_db $odb
+  read_extraction $odb $extracted
+  set nets [slew_nets $::env(TOP_MEND_SLEW_LIMIT_PS) $::env(TOP_MEND_SLEW_CHECK_MARGIN) $::env(TOP_MEND_SLEW_CHECK_MIN_UM)]
+  utl::info FLW 990 [format "route_mend: slew round %d, %d nets with an input over %.1f ps on %s, setup %.1f ps, hold %.1f ps" \
+    $slew_round [llength $nets] [expr {$::env(TOP_MEND_SLEW_LIMIT_PS) * (1.0 - $::env(TOP_MEND_SLEW_CHECK_MARGIN) / 100.0)}] \
+    [file tail $extracted] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {[llength $nets] == 0} {
+    break
+  }
+  set left [mend_rounds "slew${slew_round}_" {} 0 [dict create] [dict create] [dict create early 0 slew $nets hold 0] $arguments]
 }
 if {$left != 0} {
   utl::warn FLW 975 "route_mend: $left detailed-route violations left"
@@ -235,6 +311,11 @@ set file [open $::env(REPORTS_DIR)/5_5_mend.txt w]
 puts $file "detailed-route violations left: $left"
 puts $file "port register clock edit: $skew_summary"
 puts $file "clock trim: $trim_summary"
+puts $file "early port register leaves delayed: $::mend_early"
+foreach entry $::mend_slew {
+  puts $file "nets repaired for slew: [lindex $entry 0], cells added or resized: [lindex $entry 1]"
+}
+puts $file "slew rounds on extracted wires: $slew_round"
 close $file
 
 filler_placement $::env(FILL_CELLS)
