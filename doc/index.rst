@@ -12,4 +12,5 @@ slices around a scheduler top.
    microarchitecture
    verification
    integration
+   ir
    design_review

@@ -28,6 +28,47 @@ Clocks
 The 600 ps cap is what the chip balances the engines and the NoC agents against, so the chip tree should reach the
 ``clk_core`` port of all four engines with equal latency. In scan shift both clocks are driven at 100 MHz.
 
+The latency to balance against, from the ``clk_core`` port to every flop and SRAM clock pin through the hierarchy,
+as ``make check-clock-tree`` measured it on the layouts of record (check-clock-tree-18, ``runs/README.rst``). Insertion is the late arrival with the
+5% derate, and skew is the spread of the late arrivals over the flops and SRAMs:
+
+.. list-table:: ``clk_core`` latency from the port (ps), check-clock-tree-18 on top-route-14 and slice-route-5
+   :header-rows: 1
+
+   * - corner
+     - every flop and SRAM, through the hierarchy
+     - skew
+     - the slices' clock pins
+     - inside a slice, from its pin
+   * - SS (0.63 V, 100 C)
+     - 512.0 to 581.7, mean 543.7
+     - 69.7
+     - 278.7 to 292.1
+     - 233.2 to 270.1 (skew 36.9)
+   * - TT
+     - 392.0 to 444.2, mean 416.0
+     - 52.2
+     - 217.9 to 231.3
+     - 174.1 to 200.0 (skew 25.8)
+   * - FF
+     - 320.5 to 375.3, mean 345.5
+     - 54.9
+     - 182.2 to 199.6
+     - 138.3 to 161.6 (skew 23.3)
+
+The limits are 600 ps and 100 ps at every corner. The figures count from the ``clk_core`` pin driven by a
+``BUFx2_ASAP7_75t_R``, as the constraints assume; a chip tree that drives the pin with a slower edge adds to them.
+``clk_noc`` has no latency limit of its own: its tree reaches the NoC bridge's 1,435 registers, and only its port
+registers' spread counts (below).
+
+The port budgets below count from the mean arrival at the top's own port registers, not from the port: the top
+keeps every port register within 5% of the period of that mean (45.45 ps for ``clk_core``, 62.5 ps for
+``clk_noc``), and sign-off holds it there at SS, TT and FF (top-signoff-14: 33.2 ps for ``clk_core`` and 47.4 ps for ``clk_noc`` at
+SS). Every input lands in a top register
+and every output leaves one, except ``scan_en`` and ``test_mode`` (Herse-LSTM interface), so the chip times its
+paths against those registers. The project's flat timing holds the same budgets against every register of the
+engine as well (Herse-LSTM specification, Clocking).
+
 Resets
 ------
 
@@ -167,8 +208,10 @@ BIST tests all 36 SRAMs with March C- at speed. To run it:
 3. Read the BIST result packet on the result stream. It holds one pass bit for each SRAM and an all-passed bit.
 
 On the final netlists of the top and its eight slices in one gate-level simulation, all 36 pass bits read 1, and a
-fault planted in one SRAM drops exactly its own bit (bist-gate-1, ``make check-bist-gate``). The test takes 10,269
-core cycles. The bit order is given with that run's record in the project's run table.
+fault planted in one SRAM drops exactly its own bit (bist-gate-3 on top-route-14 and slice-route-5, ``make check-bist-gate``). The test takes 10,269
+core cycles (9.3 us at 1.1 GHz). The result header carries the pass bits in ``[99:64]`` and the all-passed bit in
+``[100]``: pass bits 0 to 3 are the top's four activation columns, and bits 4 + 4s to 7 + 4s those of slice s
+(weight buffer 0, weight buffer 1, cell state, hidden state), as Herse-LSTM interface (Results) gives them.
 
 A BIST start that arrives while the engine is busy is refused, and no BIST result packet follows. The refusal is
 flagged in the next status packet, which comes only once a stream is admitted again. BIST leaves the SRAM contents
@@ -182,39 +225,60 @@ VDD and VSS bumps alternate on a 50 um checkerboard over the whole block, the fi
 corner, 78 sites in all. M8 and M9 inside the block carry power only. The static IR limit of 3% per rail at 1.25 times
 power-virus power is counted from the bumps, so the drop in the package and the chip's supply comes on top of it. Our
 estimate of virus power is about 340 mW (1.7 W/mm2), of which the SRAMs take 125.6 mW. With the slice's measured virus
-power and the top's power from the workload on its routed layout, the engine draws 228 mW with the SRAMs at their
-specified power, and the flat static drop at 1.25 times that is 1.41% on VDD and 1.08% on VSS (flat-ir-16). Per-rail
-maps of that run come with the hand-off. The SRAM figures rest on their typical-only model and are estimates.
+power and the top's power from the workload on its routed layout, with the SRAMs at their specified power, the flat
+static drop at 1.25 times that is 1.01% on VDD and 0.93% on VSS (flat-ir-18 on top-route-14 and slice-route-5). Per-rail maps of that run come with the hand-off (Herse-LSTM IR
+hand-off). The SRAM figures rest on their typical-only model and are estimates.
 
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout for both ``herse_slice`` and ``herse_top``.
+``make signoff`` builds these for ``herse_slice`` and ``herse_top`` from a clean checkout, in
+``build/flow/LEVEL/views/``, from the level's final database (``6_final.odb``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - for each level
+     - file
+     - how it is made
    * - GDS
-     - one file
+     - ``LEVEL.gds``
+     - the flow's stream-out of the routed layout, merged with the cells' and SRAMs' GDS; the top's holds the
+       slice's GDS under each ``u_slice`` instance
    * - LEF
-     - one file
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with its pins and power pins
    * - Liberty timing model
-     - SS (0.63 V, 100 C) for setup and hold and FF for hold, each written in its own session
-   * - gate-level netlist (Verilog)
-     - one file
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
+     - ``write_timing_model`` with the final SPEF and propagated clocks, one OpenROAD session a corner (SS 0.63 V
+       100 C, FF, TT), from the functional SDC with the driving cell taken off the clock ports (``views.sdc``),
+       since the model would count it into every arc
+   * - gate-level netlist
+     - ``LEVEL.v``
+     - the final netlist, with fill and tap cells
    * - SPEF
-     - each corner
+     - ``LEVEL.spef``
+     - OpenRCX on the final database with the platform's extraction rules and our via resistances. The platform
+       has one set of extraction rules, so there is one extraction corner, and every timing corner reads it.
    * - SDC
-     - ``func``, ``shift`` and ``bist``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``; ``LEVEL.sdc``
+     - the three modes' constraints as the level is signed off with them; ``LEVEL.sdc`` is the flow's final SDC,
+       the functional mode with the flow's own additions (at the top, the 320 ps transition limit on the design
+       that the mend stage sets)
 
 The hand-off also holds the per-rail IR maps at 1.25 times virus power and the BIST simulation result on the final
 netlist. The SRAM models in the kit are abstract and have one typical timing table, so all timing figures through an
 SRAM are estimates.
 
+The slice's Liberty view gives its input pins scalar setup and hold values and no transition limit. The top
+holds the nets into the slices to the library's 320 ps at SS in its mend stage, and flat timing with both netlists
+is the check that sees how a slower edge at a slice input moves the paths inside it (see the README's open items).
+
 State of sign-off
 -----------------
 
-See the README for what is signed off, which views are built today and which targets are still open. Until it
-reports a pass at both levels, the figures on this page are targets, not results.
+Both levels end their whole ``signoff run`` in SIGNOFF PASS on the databases of record: the slice in
+slice-signoff-5 (29 checks) and the top in top-signoff-14b (30 checks). The project's own scripts pass on that pair
+but flat timing, which misses setup by 27.1 ps at SS into one slice input (flat-timing-18). The README lists this
+and every other open item with its figure. The views above were built by the runs of record, not by a single clean
+``make signoff``, whose run has not yet gone past the top's detailed route.

@@ -1214,6 +1214,138 @@ The area column counts cells and SRAMs; the core area is in parentheses.
      - 
      - 
      - `ci_time.rst`_
+   * - clean-1
+     - both levels
+     - ``make signoff-slice`` at 6 threads in a fresh worktree of 6131ed8 with an empty build folder, then ``make place-top`` at 6 and ``make route-top`` at 8 threads, stopped after the top's detailed route: the slice's SIGNOFF PASS (28 passed; ``lock`` not applicable, since the worktree stands where the lock's folder is not found) with each of its 101 figures equal to slice-signoff-5's (133,520.418 um of wire, 251,038 vias) but the RTL simulation's run time and the power figures, which agree to seven digits; the top's placement, clock-tree and global-route reports and its detailed route (1,394,023 um, 736,320 vias, the same violations pass by pass) equal to top-route-13's
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `top_route14.rst`_
+   * - top-mend-14a
+     - herse_top
+     - ``make views-top`` at 8 threads: the mend stage with its new edits at 10% margin and no length limit on top-route-13's post-route output: 9 early leaves buffered, 111 nets repaired (182 cells), detailed route 0 violations; final report setup +12.4 ps, 5 slew misses against the final SDC (worst 370.5 ps at a repeater's input)
+     - +12.4 (final stage's report)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `top_route14.rst`_
+   * - top-mend-14b
+     - herse_top
+     - the same at 20% margin and a repeater every 100 um: 227 nets repaired (460 cells); final report setup +9.2 ps, 5 slew misses, all at the resizer's repeaters (worst 383.2 ps)
+     - +9.2 (final stage's report)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `top_route14.rst`_
+   * - top-route-14
+     - herse_top
+     - ``make views-top`` at 8 threads from fd0e7df: the mend of top-mend-14b and two slew rounds on extracted wires (4 nets and 5 cells, then none over 304 ps), 65.4 min; final report setup +10.7 ps, no setup, hold or slew violation
+     - +10.7 (final stage's report)
+     - 0.0
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `top_route14.rst`_
+   * - check-clock-tree-18
+     - herse_slice, herse_top
+     - top-route-14 with slice-route-5, now at SS, TT and FF: both levels pass; through the hierarchy 512.0 to 581.7 ps and 69.7 ps of skew at SS, 392.0 to 444.2 ps and 52.2 ps at TT, 320.5 to 375.3 ps and 54.9 ps at FF; slice pins 278.7 to 292.1 ps at SS; inside the slice 36.9, 25.8 and 23.3 ps of skew
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_route14.rst`_
+   * - flat-timing-18
+     - herse_top with 8 herse_slice
+     - top-route-14 with slice-route-5: FAIL, setup -27.1 ps at SS in func and bist into u_slice[7]/st_req_wdata_q[15] (was -58.9 ps), hold met (+5.6 ps func and +5.0 ps bist at FF, +10.4 ps shift)
+     - -27.1
+     - 
+     - +5.0 (FF, bist)
+     - 
+     - 
+     - 
+     - 
+     - `top_route14.rst`_
+   * - bist-gate-3
+     - herse_top with 8 herse_slice
+     - memory BIST of all 36 SRAMs on the final netlists of top-route-14 and slice-route-5: PASS, 5 runs, each planted fault drops exactly its own bit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bist_gate.rst`_
+   * - scan-shift-18
+     - herse_slice, herse_top
+     - ``make check-scan-shift`` on slice-route-5 and top-route-14: PASS, slice 2 chains of 1,496 flops, top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `scan_shift_sim.rst`_
+   * - top-signoff-14
+     - herse_top
+     - whole ``signoff run`` of top-route-14 with --record at -j 10 from fd0e7df, our own scripts beside it: SIGNOFF FAIL, 27 passed, failed only on clocks and electrical, whose three pending rows no longer held anything (port skew 33.2 ps for clk_core, 47.4 ps for clk_noc, worst slew 299.9 ps); RTL comparison 7 of 7 in 1,990 s; runs/signoff.csv renewed (30 figures)
+     - +10.7
+     - 0.0
+     - +6.5 (FF)
+     - 
+     - 0
+     - 64,958
+     - 
+     - `top_route14.rst`_
+   * - top-signoff-14b
+     - herse_top
+     - the whole run again at -j 12 alone, after the three rows came out of signoff/pending: SIGNOFF PASS, 30 passed; RTL comparison 7 of 7 in 1,632 s; 40.4 min
+     - +10.7
+     - 0.0
+     - +6.5 (FF)
+     - 
+     - 0
+     - 64,958
+     - 
+     - `top_route14.rst`_
+   * - flat-ir-18
+     - herse_top with 8 herse_slice
+     - ``make check-flat-ir`` on top-route-14 and slice-route-5 with top-signoff-14's power table: PASS, VDD 1.01%, VSS 0.93%, no hot spot; maps renewed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `flat_ir.rst`_
+   * - own-checks-18
+     - both levels
+     - ``make check-vt-share``, ``check-utilization``, ``check-four-state`` and ``check-floorplan`` on top-route-14 and slice-route-5 from fd0e7df: PASS (SLVT top 16.4%, engine 19.1%; slice 55.9%, channels 11.958 um)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_route14.rst`_
 
 .. _slice_power_grid.rst: slice_power_grid.rst
 .. _slice_flow_gate.rst: slice_flow_gate.rst
@@ -1258,3 +1390,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route12.rst: top_route12.rst
 .. _bench_time.rst: bench_time.rst
 .. _top_route13.rst: top_route13.rst
+.. _top_route14.rst: top_route14.rst

@@ -194,6 +194,19 @@ every run, and each planted fault dropped exactly its own bit::
     time: read 3 s, verilate 128 s, compile 141 s, clean 3 s, clean_ones 3 s, slice_fault 3 s, top_fault 3 s, every_fault 3 s
     result: PASS
 
+bist-gate-3 is ``make check-bist-gate`` on top-route-14's final netlist,
+with its mend's clock buffers and repeaters, and slice-route-5's, from
+fd0e7df's files. It passed every run with the same pass bits as
+bist-gate-2::
+
+    instances: top 64962 besides its slices, slice 26086, 209 kit cells modelled from Liberty
+    verilate: 121 s, peak 2614 MB
+    slice_fault: pass bits 35..0 111111111011111111111111111111111111 all 0, dropped: 26
+    top_fault:   pass bits 35..0 111111111111111111111111111111111011 all 0, dropped: 2
+    every_fault: pass bits 35..0 000000000000000000000000000000000000 all 0, dropped: 0 to 35
+    time: read 3 s, verilate 121 s, compile 138 s, clean 3 s, clean_ones 3 s, slice_fault 3 s, top_fault 3 s, every_fault 3 s
+    result: PASS
+
 Not run
 -------
 

@@ -7,7 +7,8 @@ with the skew within 100 ps. The plan shares that as 290 ps and 40 ps for the
 slice, 280 ps and 40 ps for the top, and keeps 30 ps and 20 ps in reserve.
 ``scripts/check_clock_tree.tcl`` holds the slice to its own share and the top,
 through the hierarchy, to the specification's figures. It runs one OpenROAD
-session a corner (SS and FF) with the level's functional SDC and final SPEF.
+session a corner (SS and FF, and TT since check-clock-tree-18 for the
+integration notes) with the level's functional SDC and final SPEF.
 
 In each session the script walks the clock network from the port through
 buffers, inverters and clock gates, then reads the late and early arrival of

@@ -317,8 +317,25 @@ of the specification (80% of a level's share, 2.4% flat). The grid is the
 one of top-route-11, so the track use over the slice port edge and the spine
 is unchanged.
 
+Top-route-14
+------------
+
+flat-ir-18 is ``make check-flat-ir NUM_CORES=2`` on top-route-14 and
+slice-route-5 with the power table of top-signoff-14 and slice-signoff-5's
+virus run, from fd0e7df's files. The mend's 9 clock buffers and its 465
+new or resized cells of the slew repair add 0.02 mW to the top's cells::
+
+    flat_ir: top virus power 41.36 mW: cells 17.36 mW (table .../route.top/power/instances.tsv), 4 SRAMs 24.00 mW as specified
+    flat_ir: engine virus power 227.6 mW, analysed at 1.25 times: 284.5 mW
+    flat_ir: VDD top cells: worst 7.10 mV (1.014%) at (324.5, 160.7) clkbuf_leaf_173_clk_core_regs
+    flat_ir: VSS top cells: worst 6.50 mV (0.928%) at (324.5, 211.1) clkbuf_4_7__f_clk_core_regs
+    flat_ir: PASS VDD 1.01%, VSS 0.93% at 1.25 times virus power (limit 3%)
+
+Every figure of the flat-ir-17 table stands within 0.001 points, and no
+place comes near the hot-spot line.
+
 The maps are ``flat_ir_vdd.png`` and ``flat_ir_vss.png`` in this folder, from
-flat-ir-17 at 1.5 pixels per um, coloured from 0 to 3%, with the slices
+flat-ir-18 at 1.5 pixels per um, coloured from 0 to 3%, with the slices
 outlined.
 
 .. image:: flat_ir_vdd.png

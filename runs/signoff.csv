@@ -30,18 +30,18 @@ herse_top,bench_power_window_tile_reads,16
 herse_top,bench_timestep_cycles,1.05469e+06
 herse_top,bench_timestep_cycles_at_16_lanes,527345
 herse_top,bench_trailing_spill_cycles,11297
-herse_top,cell_area_um2,9270.4
+herse_top,cell_area_um2,9304.23
 herse_top,core_area_um2,215563
 herse_top,die_area_um2,217671
 herse_top,excepted_endpoints,35815
 herse_top,exceptions,38
-herse_top,hold_slack_ns,0.006179
+herse_top,hold_slack_ns,0.006472
 herse_top,max_delays_ns,24.89
 herse_top,multicycles,21
 herse_top,period_ns,0.909
-herse_top,power_mw,279.445
-herse_top,setup_slack_ns,0.011636
+herse_top,power_mw,279.461
+herse_top,setup_slack_ns,0.010659
 herse_top,synth_cells,46743
 herse_top,timed_endpoints,98934
 herse_top,timestep_cycles_at_16_lanes,527346
-herse_top,wire_length_um,1.39393e+06
+herse_top,wire_length_um,1.39502e+06
