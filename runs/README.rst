@@ -1346,6 +1346,17 @@ The area column counts cells and SRAMs; the core area is in parentheses.
      - 
      - 
      - `top_route14.rst`_
+   * - ci-rehearsal-6
+     - both levels
+     - ``.ci/run`` from a fresh clone of c244858 with an empty HOME, nothing beside it: ``ci: make ci passed in 598 s``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_time.rst`_
 
 .. _slice_power_grid.rst: slice_power_grid.rst
 .. _slice_flow_gate.rst: slice_flow_gate.rst

@@ -181,3 +181,8 @@ compare exactly.
 
 ci-rehearsal-4 ran the same way on a fresh clone of e859743, beside the top's
 detailed route at ten threads, and passed in 738 s.
+
+ci-rehearsal-6 ran ``.ci/run`` on a fresh clone of c244858 with an empty
+HOME and a bare environment (PATH, FLOW_HOME and PYTHON_EXE only) at
+NUM_CORES=8, with nothing else on the machine, and passed in 598 s (``ci:
+make ci passed in 598 s``).
