@@ -1055,11 +1055,6 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - `bench_time.rst`_
 
-The area column counts cells and SRAMs; the core area is in parentheses.
-
-.. _slice_placement_lanes8.rst: slice_placement_lanes8.rst
-.. _slice_placement_repair.rst: slice_placement_repair.rst
-.. _slice_first_synthesis.rst: slice_first_synthesis.rst
    * - top-cts-13
      - herse_top
      - ``make views-top`` at 12 threads from 3d2c4d8 (placement of top-route-12): clock-tree stage with 50 ps of setup margin and the legalized balance, 310 pads, 1,017 hold buffers; our clock-tree script on its estimate 577.3 to 671.4 ps at SS, skew 94.2 / 98.4 ps (SS / FF)
@@ -1357,7 +1352,23 @@ The area column counts cells and SRAMs; the core area is in parentheses.
      - 
      - 
      - `ci_time.rst`_
+   * - slice-pins-1
+     - herse_top with 8 herse_slice
+     - ``make report-slice-pins`` on top-route-14 with slice-route-5, SS, func: the slice's Liberty view reads every slice input 8 to 85 ps (median 36.0 ps) more optimistic than flat timing, about 20 ps from derates that the view leaves out and the rest growing with the slew at the pin, since 272 of the slice's 280 inputs feed a hold cell first
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `slice_pins.rst`_
 
+The area column counts cells and SRAMs; the core area is in parentheses.
+
+.. _slice_placement_lanes8.rst: slice_placement_lanes8.rst
+.. _slice_placement_repair.rst: slice_placement_repair.rst
+.. _slice_first_synthesis.rst: slice_first_synthesis.rst
 .. _slice_power_grid.rst: slice_power_grid.rst
 .. _slice_flow_gate.rst: slice_flow_gate.rst
 .. _slice_placement.rst: slice_placement.rst
@@ -1402,3 +1413,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _bench_time.rst: bench_time.rst
 .. _top_route13.rst: top_route13.rst
 .. _top_route14.rst: top_route14.rst
+.. _slice_pins.rst: slice_pins.rst

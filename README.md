@@ -71,6 +71,7 @@ The project needs these tools on the machine:
 | `make signoff-slice`, `make signoff-top` | a level's clock tree, routing, post-route repair (at the top also its mend stage), GDS and hand-off views (`build/flow/LEVEL/views/`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, the flow's final SDC and each mode's SDC; Herse-LSTM integration, Hand-off views), then its full `signoff run` |
 | `make check-scan-shift`, `check-four-state`, `check-vt-share`, `check-utilization`, `check-clock-tree`, `check-flat-timing`, `check-flat-ir` | the project's own sign-off scripts, each with a record in `runs/` |
 | `make check-bist-gate` | memory BIST of all 36 SRAMs through the top's ports, in one Verilator run of the top's and the eight slices' final netlists, clean and with faults planted in the SRAM models (`runs/bist_gate.rst`). `BIST_GATE_TOP` and `BIST_GATE_SLICE` name other netlists. |
+| `make report-slice-pins` | the setup slack at every slice input of the routed top, as the slice's Liberty view gives it and flat with both netlists, by the slew at the pin (`runs/slice_pins.rst`); a report with no verdict |
 | `make signoff` | both levels to GDS with their full `signoff run`, then every own script; it fails at the end if any of them failed |
 | `make clock-trim-plan` | proposes the clock buffers that the top's mend stage takes out (`TOP_MEND_TRIM_CELLS`), from a routed top's final database and the slice's own clock arrivals |
 | `make vectors` | writes `tests/cases/` from the reference model |
