@@ -13,4 +13,5 @@ slices around a scheduler top.
    verification
    integration
    ir
+   release
    design_review

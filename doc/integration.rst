@@ -270,15 +270,23 @@ The hand-off also holds the per-rail IR maps at 1.25 times virus power and the B
 netlist. The SRAM models in the kit are abstract and have one typical timing table, so all timing figures through an
 SRAM are estimates.
 
-The slice's Liberty view gives its input pins scalar setup and hold values and no transition limit. The top
-holds the nets into the slices to the library's 320 ps at SS in its mend stage, and flat timing with both netlists
-is the check that sees how a slower edge at a slice input moves the paths inside it (see the README's open items).
+The Liberty views are scalar models from ``write_timing_model``, and they are optimistic in two ways that the
+integrator should know. The model leaves the SDC's derates out of its arcs: the slice's view came out identical with
+and without its ``set_timing_derate`` lines (slice-pins-1, ``runs/slice_pins.rst``). The top's view is written by the
+same command, so its setup and hold arcs lack the 5% on-chip variation on the top's own clock and data paths, which
+at about 520 ps of insertion is of the order of 30 ps; this was not measured at the top. The model also takes each
+input at one sharp edge. Inside the engine this matters for the slice, whose inputs feed hold cells first: measured
+flat against its view, every slice input of the routed top is 8 to 85 ps worse (median 36 ps), and more so with a
+slower edge. The top holds the nets into the slices to the library's 320 ps at SS in its mend stage, and flat timing
+with both netlists is the check that sees the real paths (see the README's open items). At the chip, we recommend
+timing the block's ports with the derate margin above added to the view's setup and hold values, or flat with the
+delivered netlists and SPEF.
 
 State of sign-off
 -----------------
 
-Both levels end their whole ``signoff run`` in SIGNOFF PASS on the databases of record: the slice in
-slice-signoff-5 (29 checks) and the top in top-signoff-14b (30 checks). The project's own scripts pass on that pair
-but flat timing, which misses setup by 27.1 ps at SS into one slice input (flat-timing-18). The README lists this
-and every other open item with its figure. The views above were built by the runs of record, not by a single clean
-``make signoff``, whose run has not yet gone past the top's detailed route.
+Release 1.0 was built by ``make signoff`` from an empty build folder at 6537667 (clean-2), and its top is byte for
+byte the database of record, top-route-14. The slice ends its release run in SIGNOFF PASS. The top passes every
+check but the RTL comparison, which has failed only in runs where a loaded machine sent it on to its second read,
+and which passed on the same database in top-signoff-14b. The project's own scripts pass on the pair but flat timing, which misses
+setup by 27.1 ps at SS into one slice input. Herse-LSTM release 1.0 gives each run and every item still open.

@@ -1363,6 +1363,72 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `slice_pins.rst`_
+   * - clean-2
+     - both levels
+     - ``make signoff NUM_CORES=8`` at 6537667 in the build folder of clean-1 (empty at its start), in 235.6 min: slice SIGNOFF PASS (28 checks); top SIGNOFF OPEN, 29 checks pass and only ``rtl`` fails, on its ``tool:`` row; own scripts pass but flat timing (-27.1 ps); the top's final DEF, netlist, SDC and views equal top-route-14's byte for byte
+     - +10.7
+     - 
+     - +6.5 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - release-slice-1
+     - herse_slice
+     - ``signoff run --release -j 4`` on clean-2's slice: SIGNOFF PASS, 29 checks, lock compared
+     - +2.1
+     - 
+     - +9.2
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - release-top-1
+     - herse_top
+     - ``signoff run --release -j 6`` on clean-2's top, beside clean-2's top sign-off: SIGNOFF FAIL, 29 checks pass, ``rtl`` fails in its second read on 27 outputs in cycle 0
+     - +10.7
+     - 
+     - +6.5 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - release-top-2
+     - herse_top
+     - ``signoff run --release -j 12`` on clean-2's top, alone, in 40.0 min: SIGNOFF PASS, 30 checks; ``rtl`` proved with its first read in 1,748 s
+     - +10.7
+     - 
+     - +6.5 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - s19-slice
+     - herse_slice
+     - ``make signoff-slice NUM_CORES=4`` from empty on branch ``s19-slice-hold`` (hold cells behind the input buffers): every check passes but ``record``, since setup moved to +29.5 ps and hold to +7.4 ps
+     - +29.5
+     - 
+     - +7.4
+     - 
+     - 
+     - 
+     - 
+     - `slice_pins.rst`_
+   * - slice-pins-2
+     - herse_top with 8 herse_slice
+     - ``make report-slice-pins`` and ``make check-flat-timing`` with s19-slice and the top of top-route-14: view optimism median 28.2 ps, worst 52.0 ps (was 36.0 and 85.1); flat setup -25.6 ps (TNS -92.6 ps) on six pins, flat hold into the slices +2.7 ps at FF, since the top was built on the old views
+     - -25.6
+     - -92.6
+     - +2.7 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `slice_pins.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -1414,3 +1480,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route13.rst: top_route13.rst
 .. _top_route14.rst: top_route14.rst
 .. _slice_pins.rst: slice_pins.rst
+.. _release.rst: release.rst

@@ -68,19 +68,76 @@ inputs in place of the driving cell. The setup values moved by the driving
 cell's own delay only (-85.93 and -60.14 ps), so the model does not follow the
 input slew either, and a slower characterisation edge is no fix.
 
+slice-pins-2: hold cells behind the input buffers
+-------------------------------------------------
+
+On branch ``s19-slice-hold`` the slice's repair after the clock tree first marks
+the nets from its input ports dont-touch, so that no later hold repair (after
+the clock tree, after global route, or in the post-route stage) can put a cell
+between a port and its input buffer::
+
+    # Hold cells go behind the input buffers. A hold cell is slow to follow a slow
+    # edge, and the slice's view gives its input arcs at a sharp one.
+    set block [ord::get_db_block]
+    foreach port [all_inputs -no_clocks] {
+      [[$block findBTerm [get_name $port]] getNet] setDoNotTouch 1
+    }
+
+``make signoff-slice NUM_CORES=4`` built the slice again from an empty build
+folder with this change (s19-slice). Its ``signoff run`` passes every check but
+``record``, which fails only because the figures moved from those recorded in
+``runs/signoff.csv``: setup +29.5 ps (was +2.1 ps), hold +7.4 ps (was +9.2 ps).
+
+``make report-slice-pins`` and ``make check-flat-timing`` then read that slice
+with the unchanged top of top-route-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, func
+     - slice-route-5
+     - s19-slice
+   * - flat minus view, median
+     - -36.0 ps
+     - -28.2 ps
+   * - flat minus view, worst
+     - -85.1 ps
+     - -52.0 ps
+   * - flat minus view, slew 0 to 50 ps
+     - -20.6 ps
+     - -20.2 ps
+   * - flat minus view, slew 200 to 250 ps
+     - -56.0 ps
+     - -38.2 ps
+   * - flat setup into a slice
+     - -27.1 ps
+     - -25.6 ps (TNS -92.6 ps)
+   * - flat hold into a slice at FF
+     - +10.6 ps
+     - +2.7 ps
+
+The slew-dependent part shrank by about a third and the derate part stayed, as
+expected. Flat timing is no better yet, because the top was built against the
+old views: the new slice's inputs pass through a buffer before their hold cells,
+so six ``st_req_wdata`` and ``wfill_data`` pins of slices 3 and 7 now miss, and
+the hold margin into the slices at FF fell to +2.7 ps once the slow edges no
+longer slowed the hold cells. The top's flow has to run on the new views, with
+the margin below, before the change can show its worth.
+
 Next step
 ---------
 
 Both fixes need the slice routed and signed off again and the top rebuilt on its
-new views, so neither was made on the clean run of this session:
+new views, so neither is on main, whose flow the release was built with:
 
 - keep the slice's hold cells behind its input buffers, by holding the nets
   from the input ports to those buffers out of the hold repair, so that the
   first cell on each input is a buffer whose delay barely moves with the edge;
 - give the top's constraints a margin on every path captured in a slice for the
   derates that the view leaves out, for example as extra setup and hold
-  uncertainty on the slices' ``clk_core`` pins, sized from this report once the
-  first fix is in.
+  uncertainty on the slices' ``clk_core`` pins. With the first fix in, about
+  20 ps covers the derates and up to 32 ps more the slew at the pins, or less
+  with a tighter transition limit on them.
 
 The probe sessions (views without derates, views at 150 ps) were run by hand in
 a scratch folder and are not part of the flow.
