@@ -1429,6 +1429,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `slice_pins.rst`_
+   * - ci-rehearsal-7
+     - both levels
+     - ``.ci/run`` from a fresh clone of 4adb0e8 with an empty HOME, nothing beside it: ``ci: make ci passed in 582 s``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_time.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

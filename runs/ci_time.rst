@@ -186,3 +186,6 @@ ci-rehearsal-6 ran ``.ci/run`` on a fresh clone of c244858 with an empty
 HOME and a bare environment (PATH, FLOW_HOME and PYTHON_EXE only) at
 NUM_CORES=8, with nothing else on the machine, and passed in 598 s (``ci:
 make ci passed in 598 s``).
+
+ci-rehearsal-7 ran ``.ci/run`` the same way on a fresh clone of 4adb0e8, with
+PATH, FLOW_HOME and PDK_ROOT in its environment, and passed in 582 s.
