@@ -1,7 +1,7 @@
 Herse-LSTM integration notes
 ============================
 
-Herse-LSTM is delivered as one hard block, ``herse_top``, about 632 x 316 um, that contains eight placed copies of
+Herse-LSTM is delivered as one hard block, ``herse_top``, 635.8 x 342.36 um, that contains eight placed copies of
 ``herse_slice``. The chip places four of them. This page gives what the chip team needs to connect, clock, reset,
 test and power the block. The ports, packets and memory layout are specified in Herse-LSTM interface, and the
 floorplan and budgets in Herse-LSTM specification.
@@ -18,7 +18,7 @@ Clocks
      - notes
    * - ``clk_core``
      - 1.1 GHz (909 ps)
-     - north, at x = 316 um
+     - north, at x = 317.9 um, half the width
      - insertion delay inside the block at most 600 ps to every flop and SRAM clock pin, skew within 100 ps
    * - ``clk_noc``
      - 800 MHz (1,250 ps)
@@ -137,12 +137,12 @@ Streams
 ``s_axis_feat_`` is a 256-bit AXI4-Stream slave for frames, configuration and BIST start, and ``m_axis_hid_`` a
 128-bit AXI4-Stream master for results, status and the BIST result. Both are on ``clk_core`` and sit on the east edge.
 
-``s_axis_feat_tready`` is held low while a frame has to wait for its slot's input buffer, while BIST runs, and after a
-core reset until the engine is ready. The result stream's 33-beat packets and the status packet all leave at each
-boundary before the next timestep starts, so a sink that holds ``m_axis_hid_tready`` low delays the engine. The
-throughput goal leaves room for a short stall only (see Herse-LSTM specification, Sizes and margins). The result sink
-must not wait for the feature stream to move, because a held frame waits for the boundary, and the boundary waits for
-the result packets.
+``s_axis_feat_tready`` is held low while a frame has to wait for its slot (Herse-LSTM interface, Streams and slots),
+while BIST runs, and after a core reset until the engine is ready. The result stream's 33-beat packets and the status
+packet all leave at each boundary before the next timestep starts, so a sink that holds ``m_axis_hid_tready`` low
+delays the engine. The throughput goal leaves room for a short stall only (see Herse-LSTM specification, Sizes and
+margins). The result sink must not wait for the feature stream to move, because a held frame waits for the boundary,
+and the boundary waits for the result packets.
 
 Port timing
 -----------
@@ -214,20 +214,22 @@ core cycles (9.3 us at 1.1 GHz). The result header carries the pass bits in ``[9
 (weight buffer 0, weight buffer 1, cell state, hidden state), as Herse-LSTM interface (Results) gives them.
 
 A BIST start that arrives while the engine is busy is refused, and no BIST result packet follows. The refusal is
-flagged in the next status packet, which comes only once a stream is admitted again. BIST leaves the SRAM contents
-undefined and discards the loaded weight tiles, so the next stream starts from fetched tiles and a zero state as
-usual.
+flagged in a status packet, at once if no slot is active or reserved, and otherwise before the next timestep
+(Herse-LSTM interface, Timesteps). BIST leaves the SRAM contents undefined and discards the loaded weight tiles, so the
+next stream starts from fetched tiles and a zero state as usual.
 
 Power
 -----
 
-VDD and VSS bumps alternate on a 50 um checkerboard over the whole block, the first at (25, 25) um from the lower left
-corner, 78 sites in all. M8 and M9 inside the block carry power only. The static IR limit of 3% per rail at 1.25 times
-power-virus power is counted from the bumps, so the drop in the package and the chip's supply comes on top of it. Our
-estimate of virus power is about 340 mW (1.7 W/mm2), of which the SRAMs take 125.6 mW. With the slice's measured virus
-power and the top's power from the workload on its routed layout, with the SRAMs at their specified power, the flat
-static drop at 1.25 times that is 1.01% on VDD and 0.93% on VSS (flat-ir-18 on top-route-14 and slice-route-5). Per-rail maps of that run come with the hand-off (Herse-LSTM IR
-hand-off). The SRAM figures rest on their typical-only model and are estimates.
+VDD and VSS bumps alternate on a 50 um checkerboard over the whole block. A bump sits wherever (25 + 50i, 25 + 50j) um
+from the lower left corner falls inside the outline, VDD where i + j is even, which gives 13 x 7 = 91 sites, 46 VDD
+and 45 VSS. The sign-off and flat IR analyses assume all 91. M8 and M9 inside the block carry power only. The static
+IR limit of 3% per rail at 1.25 times power-virus power is counted from the bumps, so the drop in the package and the
+chip's supply comes on top of it. Our estimate of virus power is about 340 mW (1.7 W/mm2), of which the SRAMs take
+125.6 mW. With the slice's measured virus power and the top's power from the workload on its routed layout, with the
+SRAMs at their specified power, the flat static drop at 1.25 times that is 1.01% on VDD and 0.93% on VSS (flat-ir-18
+on top-route-14 and slice-route-5). Per-rail maps of that run come with the hand-off (Herse-LSTM IR hand-off). The
+SRAM figures rest on their typical-only model and are estimates.
 
 Hand-off views
 --------------

@@ -302,9 +302,11 @@ The engine has 32 slots. A slot is free, reserved, active or retiring.
 
 A frame whose ``stream_id`` is not held by any slot is a first frame. Its data is stored into the lowest free slot as it arrives, and that slot becomes reserved only when the last data beat arrives with ``tlast``. A malformed first frame therefore reserves nothing. With no free slot the whole frame is discarded, and the next status packet reports the discard, but only for a well-formed frame (a malformed one is reported as a framing error alone). A reserved slot of a resumed stream first fills the stream's state from ``resume_area`` (see `Spill and fill`_).
 
-A frame whose ``stream_id`` belongs to a retiring slot is held until the slot is free, and is then a first frame.
+A frame whose ``stream_id`` belongs to a retiring slot, or to a slot whose stream's ``eou`` frame is stored or has run, is held (``tready`` low) until the slot is free, and is then a first frame.
 
-A frame for a stream that holds an active or reserved slot is written into the slot's input buffer only when the buffer holds no unused frame and no pass of the running timestep still has to read it. Otherwise the feature stream is held (``tready`` low) until both are true. A frame is unused from its last data beat until the start of the timestep that takes it, and the running timestep is done with the buffer once the slot's pass of unit 63 has read the last input row. A second frame of a stream therefore waits until a timestep has taken the first and that slot's last pass has read it.
+Any other frame for a stream that holds an active or reserved slot is written into the slot's input buffer only when the buffer holds no unused frame and no pass of the running timestep still has to read it. Otherwise the feature stream is held until both are true. A frame is unused from its last data beat until the start of the timestep that takes it, and the running timestep is done with the buffer once the slot's pass of unit 63 has read the last input row. A second frame of a stream therefore waits until a timestep has taken the first and that slot's last pass has read it.
+
+Note that the header and the first two data beats of a held frame, whether it waits for the input buffer or for its slot to be free, are taken before ``tready`` falls.
 
 Timesteps
 ^^^^^^^^^
@@ -317,9 +319,9 @@ A timestep runs every slot in its batch through all 512 hidden units. Between ti
 4. The engine waits until every active slot has an unused frame, or until ``frame_wait`` cycles have passed since the boundary began. The wait starts over after ``frame_wait`` if no active slot has a frame.
 5. The status packet is sent, and the next timestep starts with every active slot that has an unused frame, in ascending slot order. An active slot without a frame sits out with its state untouched.
 
-When no slot is active, step 3 waits for a gather, so that streams which arrive together start as one batch. The first reserved slot that is ready (its frame stored and its fill, if any, finished) starts the gather. The engine fetches the first tiles as soon as any slot is reserved. All reserved slots that are ready at the end of the gather join together, as one batch. The gather ends ``frame_wait`` cycles after it started, or as soon as all 32 slots are reserved with their frames stored. A reserved slot that is not ready by then (its frame or its fill is missing) becomes active at a later boundary. For example, 32 first frames sent back to back (544 beats) arrive well within the default ``frame_wait`` of 1,024 cycles and form one batch of 32, and a single new stream starts about ``frame_wait`` cycles after its first frame.
+Right after a timestep, step 3 takes every reserved slot that is ready (its frame stored and its fill, if any, finished), even when every slot of that timestep retires at step 2. Step 3 waits for a gather only when the engine waits at the boundary with no slot active and no timestep just ended, so that streams which arrive together start as one batch. The first reserved slot that becomes ready starts the gather. The engine fetches the first tiles as soon as any slot is reserved. All reserved slots that are ready at the end of the gather join together, as one batch. The gather ends ``frame_wait`` cycles after it started, or as soon as all 32 slots are ready. A reserved slot that is not ready by then becomes active at a later boundary. For example, 32 first frames sent back to back (544 beats) to an idle engine arrive well within the default ``frame_wait`` of 1,024 cycles and form one batch of 32, and a single new stream sent to an idle engine starts about ``frame_wait`` cycles after its first frame. A stream that becomes ready while the only other stream runs its last timestep joins at that timestep's boundary, right after the other stream's result packet.
 
-With no active slot and no reserved slot the engine idles at the boundary and fetches no tiles. It then sends a status packet only after a refused configuration or BIST packet, so that the host sees the refusal. That packet carries the number of the next timestep and a batch field of 0.
+With no active slot and no reserved slot the engine idles at the boundary and fetches no tiles. It then sends a status packet only after a configuration or BIST packet is refused while it idles, so that the host sees the refusal. That packet carries the number of the next timestep and a batch field of 0. A refusal that arrives while a slot is active or reserved is reported in the status packet of the next timestep.
 
 Timesteps are numbered from 0 after reset, and only timesteps that run are counted. A status packet precedes every timestep, timestep 0 included, and carries the number of the timestep about to start. A timestep at full batch takes about ``64 x 32 x 512 = 1,048,576`` cycles at 8 lanes, plus the boundary (524,288 at 16 lanes). With ``N`` slots in the batch it takes ``64 * max(512 N, T)`` cycles, where ``T`` is the time to load eight tiles over the fill bus, about 2,100 cycles with a fast memory. The bench reports ``FIGURE timestep_cycles`` as the cycles from one status packet's last beat to the next for a batch of 32.
 
@@ -370,7 +372,7 @@ Data beat ``b`` (1 to 32) carries ``h[16(b-1)]`` to ``h[16(b-1)+15]``, lowest in
    * - ``[70]``
      - a first frame was discarded since the last status
    * - ``[86:71]``
-     - ``stream_id`` of the last discarded first frame
+     - ``stream_id`` of the last discarded first frame since reset (0 before any), kept when bit 70 is 0
    * - ``[87]``
      - framing error since the last status
    * - ``[88]``
@@ -401,20 +403,22 @@ Every header bit of a packet on ``m_axis_hid`` that the tables above do not name
 Configuration and BIST
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The engine is idle when no slot is reserved, active or retiring, and no tile, spill or fill is outstanding. A configuration packet is applied only when the engine is idle, and otherwise refused. Applying it discards every loaded tile, so the next timestep fetches its tiles again from unit 0. A BIST start is likewise accepted only when idle. BIST runs a March C- test on all 36 SRAMs, holds ``tready`` low while it runs, discards every loaded tile, and ends with a BIST result packet. The contents of every SRAM are undefined afterwards, which no stream sees, because no slot holds state at that time.
+The engine is idle when no slot is reserved, active or retiring, and no tile, spill or fill is outstanding. A configuration packet is applied only when the engine is idle, and otherwise refused. Applying it discards every loaded tile, so the next timestep fetches its tiles again from unit 0. A BIST start is likewise accepted only when idle. BIST runs a March C- test on all 36 SRAMs, holds ``tready`` low while it runs, discards every loaded tile, and ends with a BIST result packet. Up to two beats behind a BIST start can be taken before ``tready`` falls. They are decoded after the BIST result packet has been issued, so any packet they cause follows it. The contents of every SRAM are undefined afterwards, which no stream sees, because no slot holds state at that time.
 
 Spill and fill
 --------------
 
-A checkpointed stream writes its state every timestep it runs, to the area that does not hold its latest complete checkpoint. For a new stream that is area 0 first. For a resumed stream it is the area other than ``resume_area``. The state beats of a unit are written after the unit is final, so spill runs during the timestep. A new checkpoint queues behind the slot's previous one, and starts with its clear only once the previous one has finished. A parked stream that is not checkpointed writes its final state once when it retires, by the same rule. A checkpointed stream that parks needs no further write, since its last checkpoint is its final state.
+A checkpointed stream writes its state every timestep it runs, to the area that does not hold its latest complete checkpoint. A new stream therefore writes area 0 until it has a complete checkpoint, and a resumed stream starts with the area other than ``resume_area``. The state beats of a unit are written after the unit is final, so spill runs during the timestep. A new checkpoint queues behind the slot's previous one, and starts with its clear only once the previous one has finished. A parked stream that is not checkpointed writes its final state once when it retires, by the same rule. A checkpointed stream that parks needs no further write, since its last checkpoint is its final state.
 
-A spill that gets an error response on any of its writes (its clear or a state beat) writes no completion word, and the area does not become the stream's latest. A spill whose clear gets an error response ends there and writes no state beat either, because the area may still hold an older valid completion word, which new rows under it would make look valid.
+A spill that gets an error response on its clear or a state beat writes no completion word. A spill whose clear gets an error response ends there and writes no state beat either, because the area may still hold an older valid completion word, which new rows under it would make look valid. After an error response on any write of a spill, its completion word included, the area does not become the stream's latest, so the next spill writes the same area again.
 
 A write channel that is held stalls the engine. The spill writes back up, the checkpoint reads stop, and the next timestep waits at unit 0 or unit 32 (see Herse-LSTM microarchitecture, Checkpoint reads across a boundary). Tile reads soon stop as well, because no weight buffer is released.
 
-A fill reads the 48 state beats and the completion word of ``resume_area``, and the stream's timestep count continues from the completion word. A fill whose completion word is not valid counts as a fill with an error. A fill starts only when no spill to the same ``state_base`` is outstanding. A spill is outstanding from the boundary that requests it until its last write response.
+A fill reads the 48 state beats and the completion word of ``resume_area``, and the stream's timestep count continues from the completion word. A fill whose completion word is not valid counts as a fill with an error. A fill starts only when no spill to the same ``state_base`` is outstanding. A spill is outstanding from the start of the boundary that requests it (step 1) until its last write response. A host sees a stream's final result packet in step 1, so a fill from the same ``state_base`` that it requests after that packet waits for the stream's park spill.
 
-A read or write with an error response is reported in the next status packet against its slot, or as a tile error. A fill with an error discards the stream and sends its slot to retiring, from where it is freed like any other. A stream whose spill had an error is remembered (the last four such ``stream_id`` values), and a later resume of it is discarded and reported as a discarded first frame.
+A read or write with an error response is reported in the next status packet against its slot, or as a tile error. A tile or bias beat with an error response is still loaded and used. Every stream in a timestep that uses it may then carry wrong results, and wrong state into its later timesteps. A fill with an error discards the stream and sends its slot to retiring, from where it is freed like any other. It is reported by the slot's bit in ``[127:96]`` alone, not as a discarded first frame.
+
+Every spill write with an error response (a clear, a state beat or a completion word) records its stream's ``stream_id`` in a list of the last four such errors, so one stream can hold more than one entry. A later resume of a stream in the list is discarded and reported as a discarded first frame.
 
 Resets
 ------

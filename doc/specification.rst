@@ -205,9 +205,9 @@ wider) sit at a pitch of 0.288 um, which is about one M5 track in six.
 Top
 ^^^
 
-The top is about 632 x 342 um, close to 2:1. Each row holds four slices with 12 um channels (4 x 146 + 3 x 12 = 620 um),
-and the spine between the rows is 124.2 um tall (2 x 103.7 + 124.2 = 331.6 um). The flow derives the outline from the
-slice's size and adds a 5.4 um edge, so the 8-lane slice gives 632.1 x 342.4 um. The plan's spine of 100 um left the
+The top is 635.8 x 342.36 um, close to 2:1. The flow derives the outline from the slice's size. Each row holds four
+slices with channels of just under 12 um (4 x 147.258 + 3 x 11.988 = 625.0 um), the spine between the rows is 124.2 um
+tall (2 x 103.68 + 124.2 = 331.56 um), and a 5.4 um edge goes all round. The plan's spine of 100 um left the
 east-west buses too few tracks beside the activation SRAMs, which block M1 to M4 over 84 um of its height. The first
 global route overflowed there, and the taller spine gives the band beside each SRAM 40 um instead of 16. The northern row is placed R0 and the southern
 row MX, which keeps x. Both rows therefore face the spine and have their pin-free end to the west. A column is one slice
@@ -237,7 +237,7 @@ decoder and both streams hold the east end. The top's ports lie on the spine's 1
 because the slice rows reach to within 6 um of the die edge. That puts the 666 AXI4 pins, ``clk_noc``, ``rst_noc_n``
 and the NoC scan pair on the west edge (one signal every 0.18 um, on M4 and M6), and the 390 stream pins, ``rst_core_n``,
 ``scan_en``, ``test_mode`` and the 16 core scan pairs on the east edge. ``clk_core`` enters at the middle of the north
-edge (x = 316 um), in the central channel.
+edge (x = 317.9 um), in the central channel.
 
 The activation word leaves the broadcast register and reaches the MAC operand registers of all slices in four cycles,
 the same in each, as the customer's specification (Known risks) requires.
@@ -449,10 +449,10 @@ and together, from a random state and at every phase of a word crossing.
 Power grid and IR
 -----------------
 
-VDD and VSS bumps alternate on a 50 um checkerboard over the whole block, the first at (25, 25) um. The 632 x 316 um
-outline holds 13 x 6 = 78 bump sites, 39 for each rail, so each rail has one bump per 5,000 um2 and its nearest
-neighbour on the same rail 71 um away. The 632.1 x 318.6 um outline of the 8-lane build holds the same sites. We model a
-bump as source points on its net's M9 straps within a 20 um square landing pad.
+VDD and VSS bumps alternate on a 50 um checkerboard over the whole block. A bump sits wherever (25 + 50i, 25 + 50j) um
+falls inside the 635.8 x 342.36 um outline, VDD where i + j is even, which gives 13 x 7 = 91 sites, 46 VDD and 45 VSS.
+Each rail has one bump per 5,000 um2, and its nearest neighbour on the same rail is 71 um away. We model a bump as
+source points on its net's M9 straps within a 20 um square landing pad.
 
 M8 and M9 carry power only and form a dense mesh of wide straps with both nets under each pad. The top connects M8 to
 the slices' M7 pins and runs M7 straps in the spine and the channels. Inside a slice the grid is M1 and M2 rails, M5
