@@ -264,6 +264,22 @@ bench-slice:
 bench-top:
 	signoff run signoff/herse_top.toml --only lock,design,bench --out build/signoff/herse_top.bench
 
+# The top bench on a copy of the RTL at 16 lanes, the other legal lane count.
+# Only the package changes, and the bench reads its lane count from the timestep.
+LANES16 = build/lanes16
+LANES16_OUT ?= build/signoff/herse_top.lanes16
+
+.PHONY: bench-top-lanes16
+bench-top-lanes16:
+	rm -rf $(LANES16)
+	mkdir -p $(LANES16)
+	cp -r rtl $(LANES16)/rtl
+	sed -i 's/localparam int LANES = 8;/localparam int LANES = 16;/' $(LANES16)/rtl/herse_pkg.sv
+	grep -q 'localparam int LANES = 16;' $(LANES16)/rtl/herse_pkg.sv
+	sed 's#"rtl/#"$(LANES16)/rtl/#' designs/herse_top.json > $(LANES16)/herse_top.json
+	sed 's#^design = .*#design = "$(LANES16)/herse_top.json"#' signoff/herse_top.toml > $(LANES16)/herse_top.toml
+	signoff run $(LANES16)/herse_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(LANES16_OUT)
+
 # Every level to GDS and its hand-off views, the full signoff run of each, and
 # the project's own scripts. Every check runs, and the target fails at the end
 # if any of them failed.

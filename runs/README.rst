@@ -1440,6 +1440,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `ci_time.rst`_
+   * - lanes16-workload-1
+     - herse_top (LANES 16 copy)
+     - bench workload on a 16-lane copy of the RTL of e092e37 (``make bench-top-lanes16``): BENCH FAIL, first full-batch timestep 530,411 cycles against 529,531, second 529,478 (extended copy); 1,054,691 and 1,053,758 at 8 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `lanes16_throughput.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
@@ -1492,3 +1503,4 @@ The area column counts cells and SRAMs; the core area is in parentheses.
 .. _top_route14.rst: top_route14.rst
 .. _slice_pins.rst: slice_pins.rst
 .. _release.rst: release.rst
+.. _lanes16_throughput.rst: lanes16_throughput.rst
