@@ -201,7 +201,7 @@ check-floorplan:
 	if [ -f $(TOP_RESULTS)/3_3_place_gp.odb ]; then $(PYTHON) scripts/check_floorplan.py --level herse_top; \
 	else echo "check-floorplan: herse_top not placed yet, slice only"; fi
 
-# CI: model, vectors, benches with coverage and mutants, the slice through
+# CI: model, vectors, benches with coverage and mutants at both levels, the slice through
 # global placement with its gate, the floorplan check, and the early sign-off
 # run of each level (the top on its synthesized netlist).
 #
@@ -234,7 +234,7 @@ ci-signoff-slice:
 
 TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
 ci-signoff-top:
-	signoff run signoff/herse_top.toml -D slice=$(SLICE_RESULTS) --only lock,design,bench,mutants -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ci.herse_top
+	signoff run signoff/herse_top.toml -D slice=$(SLICE_RESULTS) --only lock,design,bench,coverage,mutants -j $(TOP_SIGNOFF_JOBS) --out build/signoff/ci.herse_top
 
 ci-early-slice: gp-slice
 	signoff run signoff/herse_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
@@ -282,7 +282,7 @@ bench-top-lanes16:
 
 # Every level to GDS and its hand-off views, the full signoff run of each, and
 # the project's own scripts. Every check runs, and the target fails at the end
-# if any of them failed.
+# if any of them failed or a level did not end in SIGNOFF PASS.
 OWN_CHECKS = check-floorplan check-scan-shift check-four-state check-vt-share check-utilization \
 	check-clock-tree check-flat-timing check-flat-ir check-bist-gate
 

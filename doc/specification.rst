@@ -503,6 +503,12 @@ the lane count. With the 1% for the boundary, a full-batch timestep must take at
 (529,531 at 16). The bench's workload run measures it as the cycles between two status packets with 32 streams, random
 weights and checkpointing on, and prints ``FIGURE timestep_cycles`` and ``FIGURE lanes``.
 
+The delivered 8-lane build meets the goal with 1,054,691 cycles. A build with ``LANES = 16`` misses it: its first
+full-batch timestep takes 530,411 cycles, 880 over, because unit 0 waits 937 cycles for its first tiles, and the
+second takes 529,478 (lanes16-workload-1 in the run table, on the RTL of e092e37). The bench's ``FIGURE
+timestep_cycles_at_16_lanes`` is the measured figure times the lane count over 16, so at 8 lanes it is a scaled
+figure, not a measurement at 16 lanes.
+
 RTL freeze and outlines
 -----------------------
 

@@ -5,6 +5,9 @@ orfs_route = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLO
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(2)
 
+# A level passes only on SIGNOFF PASS, since signoff also exits 0 on OPEN.
+verdict = $(PYTHON) scripts/signoff_verdict.py $(1)
+
 # ---------------------------------------------------------------- slice
 
 SLICE_VIEWS = $(SLICE)/views
@@ -79,6 +82,7 @@ views-slice: final-slice
 
 signoff-slice: views-slice
 	signoff run signoff/herse_slice.toml -j $(NUM_CORES) --out build/signoff/route.slice
+	$(call verdict,build/signoff/route.slice)
 
 # ---------------------------------------------------------------- top
 
@@ -274,6 +278,7 @@ views-top: final-top
 
 signoff-top: views-top
 	signoff run signoff/herse_top.toml -j $(NUM_CORES) --out build/signoff/route.top
+	$(call verdict,build/signoff/route.top)
 
 # The list of TOP_MEND_TRIM_CELLS: scripts/clock_trim_dump.tcl on a routed
 # top's final database at SS and FF, then scripts/clock_trim_plan.py from the

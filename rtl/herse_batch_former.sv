@@ -41,6 +41,7 @@ module herse_batch_former
   input  logic                 mem_idle,
   output logic                 park_valid,
   output logic [4:0]           park_slot,
+  output logic [SLOTS-1:0]     park_due,
   input  logic                 fill_done_valid,
   input  logic [4:0]           fill_done_slot,
   input  logic                 fill_done_error,
@@ -169,6 +170,7 @@ module herse_batch_former
             units_done <= units_done + 7'd1;
             if (units_done == 7'(UNITS - 1)) begin
               timer <= 32'd0;
+              park_todo <= ts_batch & ran_eou & park & ~checkpoint;
               state <= REFILL_RAN;
             end
           end
@@ -184,7 +186,6 @@ module herse_batch_former
 
         REFILL_RAN_WAIT: begin
           if (refill_done) begin
-            park_todo <= ts_batch & ran_eou & park & ~checkpoint;
             state <= RETIRE;
           end
         end
@@ -312,6 +313,10 @@ module herse_batch_former
                      && ((state == JOIN) || (state == WAIT)) && !activate_valid;
     end
   end
+
+  // The parks of a boundary count as outstanding spills from its start, so a fill of
+  // the same base that starts while the results go out waits for them.
+  assign park_due = park_todo;
 
   // Result packets leave between the end of a timestep and the next status packet, while
   // ts_count is one past the number of the timestep that produced them.

@@ -3,7 +3,8 @@
 // checked and split: configuration and BIST packets act when the engine is idle, and a
 // frame looks up its stream and then writes its 16 rows into the slot's input half.
 // A frame for a slot whose input half is still needed waits with tready low, and so
-// does a frame of a stream whose slot is retiring, until the slot is free.
+// does a frame of a stream whose slot is retiring or has its eou frame stored or run,
+// until the slot is free. A waiting frame is decided again if its slot is given up.
 module herse_feat_decoder
   import herse_pkg::*;
 (
@@ -85,11 +86,13 @@ module herse_feat_decoder
   logic [255:0] head;
   logic         head_last;
   logic         head_valid;
+  logic         next_last;
 
   assign push = s_axis_feat_tvalid && ready_q;
   assign head = queue_data[read_ptr];
   assign head_last = queue_last[read_ptr];
   assign head_valid = (count != 2'd0);
+  assign next_last = (count == 2'd2) && queue_last[~read_ptr];
   assign s_axis_feat_tready = ready_q;
 
   // queue entries on their own clock gates
@@ -160,12 +163,27 @@ module herse_feat_decoder
   logic       beat_early_last;
   logic       beat_missing_last;
   logic       beat_good;
+  logic       next_early_last;
+  logic       frame_cut;
   logic       may_write;
+  logic       slot_given_up;
+  logic       reserve_seen;
+  logic       idle_now;
 
   assign head_type = head[3:0];
   assign beat_early_last = head_last && (row != 4'd15);
   assign beat_missing_last = !head_last && (row == 4'd15);
   assign beat_good = !beat_early_last && !beat_missing_last;
+
+  // A waiting frame's beats sit in the queue, so a tlast on either of them is
+  // found and reported while the frame waits, not once its rows are written.
+  assign next_early_last = next_last && (row < 4'd14);
+  assign frame_cut = (head_valid && beat_early_last) || next_early_last;
+  assign slot_given_up = (mode == WRITE_HELD) && (row == 4'd0) && (lookup_retiring || !lookup_hit);
+
+  // A reservation reaches engine_idle two cycles after reserve_valid, through the
+  // stream table and the batch former, and a packet right behind the frame must see it.
+  assign idle_now = engine_idle && !reserve_valid && !reserve_seen;
   assign may_write = (mode == WRITE_NEW) || slot_writable[slot];
   assign hold_ready = (state == BIST_ENTER) || (state == BIST_RUN);
 
@@ -184,6 +202,14 @@ module herse_feat_decoder
         DATA: pop = !beat_good || (mode == DISCARD) || (frame_write_valid && frame_write_ready);
         default: pop = 1'b0;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_seen <= 1'b0;
+    end else begin
+      reserve_seen <= reserve_valid;
     end
   end
 
@@ -238,6 +264,7 @@ module herse_feat_decoder
                   reserve_resume <= head[27];
                   reserve_area <= head[28];
                   reserve_base <= head[103:76];
+                  row <= 4'd0;
                   state <= LOOKUP;
                 end
               end
@@ -245,7 +272,7 @@ module herse_feat_decoder
                 if (!head_last) begin
                   framing_error <= 1'b1;
                   state <= DROP;
-                end else if (engine_idle) begin
+                end else if (idle_now) begin
                   weight_base <= {head[103:76], 12'd0};
                   bias_base <= {head[167:136], 8'd0};
                   frame_wait <= head[223:192];
@@ -258,7 +285,7 @@ module herse_feat_decoder
                 if (!head_last) begin
                   framing_error <= 1'b1;
                   state <= DROP;
-                end else if (engine_idle) begin
+                end else if (idle_now) begin
                   bist_start <= 1'b1;
                   state <= BIST_ENTER;
                 end else begin
@@ -285,7 +312,10 @@ module herse_feat_decoder
         DECIDE: begin
           row <= 4'd0;
           state <= DATA;
-          if (lookup_retiring) begin
+          if (frame_cut) begin
+            framing_error <= 1'b1;
+            state <= DROP;
+          end else if (lookup_retiring) begin
             state <= LOOKUP;
           end else if (lookup_hit) begin
             mode <= WRITE_HELD;
@@ -316,6 +346,11 @@ module herse_feat_decoder
                 frame_done_valid <= 1'b1;
               end
             end
+          end else if (next_early_last) begin
+            framing_error <= 1'b1;
+            state <= DROP;
+          end else if (slot_given_up) begin
+            state <= LOOKUP;
           end
         end
 

@@ -34,6 +34,7 @@ module herse_state_mover
   output logic                 fill_done_error,
   input  logic                 park_valid,
   input  logic [4:0]           park_slot,
+  input  logic [SLOTS-1:0]     park_due,
   output logic [SLOTS-1:0]     slot_busy,
   output logic                 spill_rsp_valid,
   output logic                 spill_error_valid,
@@ -225,6 +226,7 @@ module herse_state_mover
   logic [255:0]      fill_held_data;
   logic [4:0]        look_count;
   logic              look_hit;
+  logic              look_restart;
   logic [15:0]       fill_count;
   logic              fill_take;
   logic              fill_finish;
@@ -872,9 +874,13 @@ module herse_state_mover
   assign fill_finish = (fill_state == F_WAIT) && (sa_owner_fill ? (sa_count == '0) : 1'b1) && !fill_want && !walk_valid;
 
   // The look passes once over every slot and starts again at each hit, so it ends after
-  // 32 slots in a row without a spill to the fill's base. fill_pending falls two cycles
-  // after the fill ends, so the cycle of fill_done_valid starts no fill.
-  assign look_hit = (job[scan] || queued[scan]) && (scan_base == fill_base);
+  // 32 slots in a row without a spill to the fill's base. A spill counts from the start of
+  // the boundary that requests it: a park due at this boundary, and a checkpoint that the
+  // walk has still to queue. The look also starts again at the end of a timestep and at
+  // ts_start, when those appear. fill_pending falls two cycles after the fill ends, so the
+  // cycle of fill_done_valid starts no fill.
+  assign look_hit = (slot_busy[scan] || park_due[scan]) && (scan_base == fill_base);
+  assign look_restart = ts_start || (unit_done && (units_done == 7'(UNITS - 1)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -893,8 +899,8 @@ module herse_state_mover
           end
         end
         F_LOOK: begin
-          look_count <= look_hit ? 5'd0 : look_count + 5'd1;
-          if (!look_hit && look_count == 5'd31) begin
+          look_count <= (look_hit || look_restart) ? 5'd0 : look_count + 5'd1;
+          if (!look_hit && !look_restart && look_count == 5'd31) begin
             fill_state <= F_REQ_C;
           end
         end

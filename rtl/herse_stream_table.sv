@@ -1,6 +1,7 @@
 // Stream table: 32 slots, each free, reserved, active or retiring, with the stream's
-// identifier and flags. A lookup by stream_id answers the next cycle, and also finds a
-// retiring slot, whose stream's next frame waits until the slot is free. A retiring slot
+// identifier and flags. A lookup by stream_id answers the next cycle. A slot that is
+// retiring, or whose stream's eou frame is stored or has run, answers as retiring, and the
+// stream's next frame waits until the slot is free and then starts a new stream. A retiring slot
 // becomes free once the fetch engine has nothing outstanding on it, and the fetch engine
 // raises that flag a few cycles after a park request, so frees wait for a settle count.
 // The last four streams whose spill failed are kept, and the decoder discards a resume
@@ -274,7 +275,7 @@ module herse_stream_table
       free_count <= 6'd0;
     end else begin
       lookup_hit <= |match;
-      lookup_retiring <= |(match & slot_retiring);
+      lookup_retiring <= |(match & (slot_retiring | frame_eou));
       lookup_slot <= match_slot;
       lookup_failed <= |failed_match;
       free_any <= |slot_free;

@@ -404,6 +404,7 @@ module herse_top
   logic             mem_idle;
   logic             park_valid;
   logic [4:0]       park_slot;
+  logic [SLOTS-1:0] park_due;
   logic             tile_error;
   logic             refill_start;
   logic [SLOTS-1:0] refill_mask;
@@ -448,6 +449,7 @@ module herse_top
     .mem_idle              (mem_idle),
     .park_valid            (park_valid),
     .park_slot             (park_slot),
+    .park_due              (park_due),
     .fill_done_valid       (fill_done_valid),
     .fill_done_slot        (fill_done_slot),
     .fill_done_error       (fill_done_error),
@@ -730,6 +732,7 @@ module herse_top
     .fill_done_error  (fill_done_error),
     .park_valid       (park_valid),
     .park_slot        (park_slot),
+    .park_due         (park_due),
     .slot_busy        (slot_busy),
     .spill_rsp_valid  (spill_rsp_valid),
     .spill_error_valid(spill_error_valid),
