@@ -79,7 +79,12 @@
       "+test=reset_core",
       "+test=reset_noc",
       "+test=bist",
-      "+test=queue"
+      "+test=queue",
+      "+test=refusal_behind_frame",
+      "+test=next_utterance",
+      "+test=failed_resume",
+      "+test=park_resume",
+      "+test=held_framing"
     ]
   },
   "spec": "doc/interface.rst",

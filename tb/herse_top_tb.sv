@@ -16,6 +16,10 @@ module herse_top_tb;
   localparam longint TILE_CYCLES_MAX = 4096;
   localparam longint FULL_TIMESTEP_16_LANES = 524_288;
 
+  // A batch of up to four slots waits on its tile loads at either lane count, about 64 x 2,100 cycles with this
+  // memory, so runs that look for a hang allow this much for one such timestep and its boundary.
+  localparam longint SHORT_TIMESTEP_CYCLES = 170_000;
+
   // flag kinds of the status packet
   localparam int FLAG_DISCARD = 0;
   localparam int FLAG_FRAMING = 1;
@@ -181,6 +185,7 @@ module herse_top_tb;
     int slot;
     int results;
     logic [39:0] base;
+    int model_id;
   } stream_t;
 
   stream_t streams [MAX_STREAMS];
@@ -194,6 +199,7 @@ module herse_top_tb;
     int frame;
     bit eou;
     int slot;
+    int model_id;
     bit check_data;
     bit done;
   } expectation_t;
@@ -420,6 +426,7 @@ module herse_top_tb;
     streams[id].slot = slot;
     streams[id].results = 0;
     streams[id].base = state_base_of(id);
+    streams[id].model_id = id;
     checkpoint_seen[id] = 0;
   endfunction
 
@@ -434,7 +441,7 @@ module herse_top_tb;
                           streams[id].first_area[0], streams[id].base, noise());
     beats.push_back(header);
     for (int b = loop_start + 1; b <= 16; b++) begin
-      beats.push_back(frame_beat(id, frame, b));
+      beats.push_back(frame_beat(streams[id].model_id, frame, b));
     end
     streams[id].next_frame++;
     if (expect_result) begin
@@ -443,6 +450,7 @@ module herse_top_tb;
       entry.frame = frame;
       entry.eou = eou;
       entry.slot = slot;
+      entry.model_id = streams[id].model_id;
       entry.check_data = check_data;
       entry.done = 0;
       expectations.push_back(entry);
@@ -462,7 +470,7 @@ module herse_top_tb;
     header = frame_header(id, eou, junk[25], junk[26], junk[27], junk[28], junk[143:104], junk);
     beats.push_back(header);
     for (int b = loop_start + 1; b <= 16; b++) begin
-      beats.push_back(frame_beat(id, frame, b));
+      beats.push_back(frame_beat(streams[id].model_id, frame, b));
     end
     streams[id].next_frame++;
     if (expect_result) begin
@@ -471,6 +479,7 @@ module herse_top_tb;
       entry.frame = frame;
       entry.eou = eou;
       entry.slot = slot;
+      entry.model_id = streams[id].model_id;
       entry.check_data = check_data;
       entry.done = 0;
       expectations.push_back(entry);
@@ -632,11 +641,12 @@ module herse_top_tb;
     end
     if (expectations[index].check_data) begin
       int entry;
-      if (id >= MODEL_STREAMS || expectations[index].frame >= MODEL_FRAMES) begin
-        fail($sformatf("no model vector for stream %0d frame %0d", id, expectations[index].frame));
+      if (expectations[index].model_id >= MODEL_STREAMS || expectations[index].frame >= MODEL_FRAMES) begin
+        fail($sformatf("no model vector for stream %0d frame %0d", expectations[index].model_id,
+                       expectations[index].frame));
         return;
       end
-      entry = id * MODEL_FRAMES + expectations[index].frame;
+      entry = expectations[index].model_id * MODEL_FRAMES + expectations[index].frame;
       if (hidden != expected_h[entry]) begin
         int first_bad;
         first_bad = -1;
@@ -771,7 +781,11 @@ module herse_top_tb;
   // ---------------------------------------------------------------------------------------------
   // checkpoint areas
 
+  // A stream that parks without checkpoints writes once, so its area does not alternate with the count.
   function automatic int expected_area(input int id, input int count);
+    if (!streams[id].checkpoint) begin
+      return streams[id].resumed ? 1 - streams[id].first_area : 0;
+    end
     if (!streams[id].resumed) begin
       return (count - 1) % 2;
     end
@@ -1005,6 +1019,33 @@ module herse_top_tb;
     end
     return open;
   endfunction
+
+  // waits that leave a miss to the caller, so that a run can go on to its next case
+  task automatic wait_taken(input int tag, input longint limit_cycles, output bit taken);
+    longint start;
+    start = core_cycle;
+    taken = 1;
+    while (!tag_accept_time.exists(tag)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit_cycles) begin
+        taken = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status_count(input int count, input longint limit_cycles, output bit seen);
+    longint start;
+    start = core_cycle;
+    seen = 1;
+    while (status_log.size() < count) begin
+      @(posedge clk_core);
+      if (core_cycle - start > limit_cycles) begin
+        seen = 0;
+        return;
+      end
+    end
+  endtask
 
   task automatic wait_results_done(input longint limit_cycles);
     longint start;
@@ -1900,6 +1941,271 @@ module herse_top_tb;
     finish_run();
   endtask
 
+  // A configuration and then a BIST start, each right behind the last beat of a first frame on an idle engine.
+  // The reservation makes the engine busy, so both are refused and the frames run as usual.
+  task automatic run_refusal_behind_frame();
+    int tag_frame;
+    int tag_packet;
+    longint gap;
+    longint gather;
+    start_run(DEFAULT_FRAME_WAIT, 2 * SHORT_TIMESTEP_CYCLES + 60_000);
+
+    // out of the reach of the guard after reset, with the first configuration applied
+    wait_core_cycles(500);
+
+    // a frame_wait of 20,000 would stretch the gather if the configuration were applied
+    open_stream(8, 0, 0, 0, 0, 0, 0);
+    tag_frame = send_frame(8, 1, 1, 1, 0);
+    tag_packet = send_config(20_000, FLAG_CONFIG_REFUSED);
+    wait_accepted(tag_packet, 2_000, "the configuration behind the first frame of stream 8");
+    gap = longint'((tag_accept_time[tag_packet] - tag_accept_time[tag_frame]) / realtime'(core_period_ps));
+    note($sformatf("configuration taken %0d cycles after the last beat of stream 8", gap));
+    wait_statuses(1, 25_000);
+    check_status(0, 0, 31, 1);
+    gather = longint'((status_log[0].t - tag_accept_time[tag_frame]) / realtime'(core_period_ps));
+    if (gather > DEFAULT_FRAME_WAIT + 1_000) begin
+      fail($sformatf("the gather of stream 8 took %0d cycles, as if the configuration behind it had been applied",
+                     gather));
+    end
+    wait_results_done(SHORT_TIMESTEP_CYCLES);
+
+    // a BIST start behind the first frame of stream 9, once 8 has retired
+    wait_core_cycles(2_000);
+    open_stream(9, 0, 0, 0, 0, 0, 0);
+    tag_frame = send_frame(9, 1, 1, 1, 0);
+    tag_packet = send_bist(FLAG_BIST_REFUSED);
+    wait_accepted(tag_packet, 2_000, "the BIST start behind the first frame of stream 9");
+    gap = longint'((tag_accept_time[tag_packet] - tag_accept_time[tag_frame]) / realtime'(core_period_ps));
+    note($sformatf("BIST start taken %0d cycles after the last beat of stream 9", gap));
+    wait_statuses(2, 50_000);
+    check_status(1, 1, 31, 1);
+    wait_results_done(SHORT_TIMESTEP_CYCLES);
+    if (bist_pass_log.size() > 0) begin
+      fail("a BIST result packet came, so the BIST start behind the first frame of stream 9 was taken");
+    end
+    finish_run();
+  endtask
+
+  // The next utterance of a stream whose eou frame has run or is stored waits until the old slot is free, and
+  // then starts from zero state. Stream 40 sends it 22 cycles after its last result, while the boundary still
+  // sends the results of three other streams. After a core reset, stream 45 sends it right behind its eou frame.
+  // A miss in the first case is reported and the run goes on to the second, so that both are seen.
+  task automatic run_next_utterance();
+    int tag_other;
+    int mark;
+    bit seen;
+    bit taken;
+    start_run(DEFAULT_FRAME_WAIT, 4 * SHORT_TIMESTEP_CYCLES + 40_000);
+
+    // four streams end their utterances in one timestep, 40 in slot 0
+    for (int id = loop_start + 40; id < 44; id++) begin
+      open_stream(id, 0, 0, 0, 0, 0, id - 40);
+      void'(send_frame(id, 1, 1, 1, id - 40));
+    end
+    wait_stream_results(40, 1, SHORT_TIMESTEP_CYCLES);
+    check_status(0, 0, 28, 4);
+    wait_core_cycles(21);
+    if (results_this_timestep >= 4) begin
+      fail("every result of timestep 0 had left before the next utterance of stream 40 was sent");
+    end
+    open_stream(40, 0, 0, 0, 0, 0, 0);
+    void'(send_frame(40, 0, 1, 1, 0));
+    void'(send_frame(40, 1, 0, 0, 0));
+    open_stream(44, 0, 0, 0, 0, 0, -1);
+    tag_other = send_frame(44, 1, 0, 0, -1);
+
+    // The new utterance gathers alone, and its second frame and the frame of 44 are taken once its first frame
+    // has been read. The run stops short of the timestep that runs them.
+    wait_status_count(2, 20_000, seen);
+    if (!seen) begin
+      fail("no timestep started for the next utterance of stream 40 after its old slot retired");
+    end else begin
+      check_status(1, 1, -1, 1);
+      wait_taken(tag_other, SHORT_TIMESTEP_CYCLES, taken);
+      if (!taken) begin
+        fail("the second frame of the next utterance of stream 40 and the frame of 44 behind it were not taken");
+      end else begin
+        wait_results_done(20_000);
+      end
+    end
+
+    // stream 45 sends its eou frame with the two frames of its next utterance and a frame of 46 right behind
+    core_reset(RESET_MIN_PS, DEFAULT_FRAME_WAIT);
+    mark = status_log.size();
+    open_stream(45, 0, 0, 0, 0, 0, 0);
+    void'(send_frame(45, 1, 1, 1, 0));
+    open_stream(45, 0, 0, 0, 0, 0, 0);
+    void'(send_frame(45, 0, 1, 1, 0));
+    void'(send_frame(45, 1, 0, 0, 0));
+    open_stream(46, 0, 0, 0, 0, 0, -1);
+    tag_other = send_frame(46, 1, 0, 0, -1);
+
+    // results count from the latest open_stream, so the first one here is that of the eou frame
+    wait_stream_results(45, 1, SHORT_TIMESTEP_CYCLES);
+    check_status(mark, 0, 31, 1);
+    wait_status_count(mark + 2, 20_000, seen);
+    if (!seen) begin
+      fail("no timestep started for the next utterance of stream 45 after its eou frame ran");
+      end_run();
+    end
+    check_status(mark + 1, 1, 31, 1);
+    wait_accepted(tag_other, SHORT_TIMESTEP_CYCLES,
+                  "the second frame of the next utterance of stream 45 and the frame of 46 behind it");
+    wait_results_done(20_000);
+    finish_run();
+  endtask
+
+  // Stream 36 resumes from an area whose completion word is not valid, and its second frame follows at once with
+  // the same header. The failed fill frees slot 0, and the second frame is then a first frame that fills and fails
+  // again. Stream 37 behind them runs.
+  task automatic run_failed_resume();
+    logic [255:0] word;
+    int tag_second;
+    int index;
+    bit refilled;
+    longint start;
+    start_run(DEFAULT_FRAME_WAIT, SHORT_TIMESTEP_CYCLES + 40_000);
+    seed_area(36, 0, 1);
+    word = completion_word(1);
+    word[71:64] = 8'h5A;
+    u_mem.poke(area_base_of(36, 0) + 40'(COMPLETION_OFFSET), word);
+    open_stream(36, 0, 0, 1, 0, 1, 0);
+    void'(send_frame(36, 0, 0, 0, 0));
+    tag_second = send_frame(36, 0, 0, 0, 0);
+    open_stream(37, 0, 0, 0, 0, 0, 1);
+    void'(send_frame(37, 1, 1, 1, 1));
+    wait_accepted(tag_second, 10_000, "the second frame of stream 36 after its failed fill");
+
+    // the second frame reads the area again
+    index = 0;
+    refilled = 0;
+    start = core_cycle;
+    while (!refilled) begin
+      @(posedge clk_noc);
+      for (int i = index; i < u_mem.ar_log_addr.size(); i++) begin
+        if (u_mem.ar_log_addr[i][39:12] == base_key(36) && u_mem.ar_log_time[i] > tag_accept_time[tag_second]) begin
+          refilled = 1;
+        end
+      end
+      index = u_mem.ar_log_addr.size();
+      if (core_cycle - start > 5_000) begin
+        fail("the second frame of stream 36 was not filled from its area");
+        break;
+      end
+    end
+    flag_event(FLAG_SLOT_ERROR, 0);
+    wait_statuses(1, 10_000);
+    check_status(0, 0, -1, 1);
+    wait_results_done(SHORT_TIMESTEP_CYCLES);
+    finish_run();
+  endtask
+
+  // Stream 16 parks after two frames beside three other streams. Stream 17 resumes from the same area as soon as
+  // the last result of 16 has left, while the other results are still on their way. Its fill must wait for the
+  // park spill and go on from the final state of 16, so 17 takes the third frame of 16 and its model vector.
+  task automatic run_park_resume();
+    realtime filled;
+    int index;
+    bit found;
+    longint start;
+    start_run(DEFAULT_FRAME_WAIT, 3 * SHORT_TIMESTEP_CYCLES + 40_000);
+    open_stream(16, 0, 1, 0, 0, 0, 0);
+    void'(send_frame(16, 0, 1, 1, 0));
+    for (int id = loop_start + 18; id < 21; id++) begin
+      open_stream(id, 0, 0, 0, 0, 0, id - 17);
+      void'(send_frame(id, 0, 1, 1, id - 17));
+    end
+    void'(send_next_frame(16, 1, 1, 1, 0));
+    for (int id = loop_start + 18; id < 21; id++) begin
+      void'(send_next_frame(id, 1, 1, 1, id - 17));
+    end
+    wait_stream_results(16, 2, 2 * SHORT_TIMESTEP_CYCLES);
+    check_status(0, 0, 28, 4);
+    check_status(1, 1, 28, 4);
+    if (results_this_timestep >= 4) begin
+      fail("every result of timestep 1 had left before stream 17 was sent");
+    end
+    index = u_mem.ar_log_addr.size();
+    open_stream(17, 0, 0, 1, 0, 2, 4);
+    streams[17].base = state_base_of(16);
+    streams[17].model_id = 16;
+    void'(send_frame(17, 1, 1, 1, 4));
+
+    // the first read of the area must come after the completion word of the park spill
+    found = 0;
+    start = core_cycle;
+    while (!found) begin
+      @(posedge clk_noc);
+      for (int i = index; i < u_mem.ar_log_addr.size() && !found; i++) begin
+        if (u_mem.ar_log_addr[i][39:12] == base_key(16)) begin
+          found = 1;
+          filled = u_mem.ar_log_time[i];
+        end
+      end
+      index = u_mem.ar_log_addr.size();
+      if (core_cycle - start > 20_000) begin
+        fail("stream 17 was never filled");
+        end_run();
+      end
+    end
+    wait_checkpoint(16, 2, 20_000);
+    if (filled < checkpoint_time[16][2]) begin
+      fail($sformatf("stream 17 read the area of stream 16 %0d cycles before the park spill wrote its completion word",
+                     longint'((checkpoint_time[16][2] - filled) / realtime'(core_period_ps))));
+    end
+    wait_statuses(3, 20_000);
+    check_status(2, 2, 31, 1);
+    wait_results_done(SHORT_TIMESTEP_CYCLES);
+    finish_run();
+  endtask
+
+  // Stream 16 sends a frame while its first is still unused, so the feature stream is held, and that frame ends on
+  // its second data beat. Frames that end on their first and third data beats follow, then a good frame. Every
+  // framing error goes into the first status packet after the beat that ends it was taken.
+  task automatic run_held_framing();
+    logic [255:0] beats [$];
+    int endings [3];
+    int tags [3];
+    int tag_good;
+    realtime taken;
+    endings = '{2, 1, 3};
+    start_run(DEFAULT_FRAME_WAIT, SHORT_TIMESTEP_CYCLES + 40_000);
+
+    // out of the reach of the guard after reset, so that status packet 0 must report the first error
+    wait_core_cycles(500);
+    open_stream(16, 0, 0, 0, 0, 0, 0);
+    void'(send_frame(16, 0, 1, 1, 0));
+    foreach (endings[k]) begin
+      beats.delete();
+      beats.push_back(frame_header(16, 0, 0, 0, 0, 0, state_base_of(16), noise()));
+      for (int b = loop_start + 1; b <= endings[k]; b++) begin
+        beats.push_back(frame_beat(16, 1, b));
+      end
+      tags[k] = push_packet(beats, 1, FLAG_FRAMING, 0);
+    end
+    tag_good = send_next_frame(16, 1, 0, 0, 0);
+
+    // The timestep of the second frame starts only once that frame is stored, so every beat ahead of it has been
+    // taken by status packet 1. The run ends there.
+    wait_statuses(2, SHORT_TIMESTEP_CYCLES);
+    check_status(0, 0, 31, 1);
+    check_status(1, 1, 31, 1);
+    if (!tag_accept_time.exists(tag_good)) begin
+      fail("status packet 1 came before the good frame of stream 16 was taken");
+    end
+    foreach (tags[k]) begin
+      if (!tag_accept_time.exists(tags[k])) begin
+        fail($sformatf("the frame of stream 16 that ends on data beat %0d was not taken by status packet 1",
+                       endings[k]));
+      end else begin
+        taken = tag_accept_time[tags[k]];
+        note($sformatf("frame ending on data beat %0d taken %0d cycles before status packet 1", endings[k],
+                       longint'((status_log[1].t - taken) / realtime'(core_period_ps))));
+      end
+    end
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
 
   initial begin
@@ -1951,6 +2257,7 @@ module herse_top_tb;
       streams[id].slot = -1;
       streams[id].results = 0;
       streams[id].base = state_base_of(id);
+      streams[id].model_id = id;
       area_unchecked[id] = 0;
       checkpoint_seen[id] = 0;
     end
@@ -1965,6 +2272,11 @@ module herse_top_tb;
       "reset_noc": run_reset_noc();
       "bist": run_bist();
       "queue": run_queue();
+      "refusal_behind_frame": run_refusal_behind_frame();
+      "next_utterance": run_next_utterance();
+      "failed_resume": run_failed_resume();
+      "park_resume": run_park_resume();
+      "held_framing": run_held_framing();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         end_run();
