@@ -514,6 +514,8 @@ RTL freeze and outlines
 
 The RTL of both levels is frozen as last changed in commit ca736e0. From the freeze on, a change to ``rtl/`` names in
 its commit the reason that calls for it: a report of a run, a finding of Herse-LSTM design review, or a failing test.
+The slice's RTL is unchanged since the freeze. The top's RTL changed in commit 19d5d4d for five faults at its ports,
+each shown by a bench run that fails on the RTL before it (``runs/top_rtl_faults.rst``).
 
 The freeze rests on these results, each with its run in the run table:
 

@@ -1451,9 +1451,76 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `lanes16_throughput.rst`_
+   * - bench27-2
+     - herse_top
+     - bench (``--only lock,design,bench``) with the five new runs on the RTL of e092e37: FAIL, 10 of 15 items, each new run on its own fault
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
+   * - rtl27-bench1
+     - herse_top
+     - bench on the mended RTL before the new runs: 10 of 10 items pass, timestep 1,054,691 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
+   * - rtl27-bench2
+     - herse_top
+     - bench at 9dd32e9 (mend of 19d5d4d and the five new runs): 15 of 15 items pass, 183 s of run time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
+   * - lanes16-workload-2
+     - herse_top (LANES 16 copy)
+     - ``make bench-top-lanes16`` on the mend before the new runs: workload 530,411 cycles, as in lanes16-workload-1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `lanes16_throughput.rst`_
+   * - lanes16-bench-3
+     - herse_top (LANES 16 copy)
+     - ``make bench-top-lanes16`` at 9dd32e9: 14 of 15 items pass, the workload fails its throughput check alone (530,411 cycles)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
+   * - ci-rehearsal-8
+     - both levels
+     - ``.ci/run`` on a fresh clone of 9dd32e9 with an empty HOME, beside the top's placement at twelve threads: passed in 1,603 s; top coverage 97.6% of lines and 96.6% of branches, mutants 29 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_time.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
+.. _top_rtl_faults.rst: top_rtl_faults.rst
 .. _slice_placement_lanes8.rst: slice_placement_lanes8.rst
 .. _slice_placement_repair.rst: slice_placement_repair.rst
 .. _slice_first_synthesis.rst: slice_first_synthesis.rst

@@ -189,3 +189,15 @@ make ci passed in 598 s``).
 
 ci-rehearsal-7 ran ``.ci/run`` the same way on a fresh clone of 4adb0e8, with
 PATH, FLOW_HOME and PDK_ROOT in its environment, and passed in 582 s.
+
+With the five fault runs and top coverage
+-----------------------------------------
+
+ci-rehearsal-8 ran ``.ci/run`` the same way on a fresh clone of 9dd32e9, which
+adds ``coverage`` to the top's CI run and five runs to the top bench. It ran
+beside the slice's last stages and the top's floorplan and placement at twelve
+threads, and passed in 1,603 s (``ci: make ci passed in 1603 s``). Its top run
+took 190 s for the bench (15 of 15 items), 212 s for coverage (97.6% of lines,
+96.6% of branches) and 1,403 s for mutants (29 of 30 and 20 of 20). The load
+beside it was heavier than for ci-rehearsal-7, so the two times do not compare,
+and CI was not timed alone.

@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: release 1.0 is signed off at both levels; flat timing across the slice boundary misses by 27.1 ps and stays open. RTL frozen.** Release 1.0 is built by `make signoff` from the files of 6537667 in a build folder that started empty (clean-2, `runs/release.rst`; Herse-LSTM release 1.0). The top's final database came out byte for byte equal to top-route-14 and the slice's netlist equal to slice-route-5, so the figures below hold for the release. Both `signoff run --release` end in SIGNOFF PASS: the slice with 29 checks (release-slice-1) and the top with 30 (release-top-2), among them slack at every corner (+10.7 ps of setup at SS, +6.5 ps of hold at FF), port skew, slew, routing, DRC, LVS, IR and the RTL comparison. That comparison failed in clean-2 and release-top-1, which ran side by side: under that load the check went on to its second, register-merging read, which reports 27 outputs differing in cycle 0 only. Its `tool:` row stays in `signoff/pending`. Our own scripts pass but one. Flat timing misses setup by 27.1 ps into one slice input, because the slice's Liberty view is optimistic at every slice input, by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The RTL is frozen as last changed in ca736e0, with the outlines below (Herse-LSTM specification, RTL freeze and outlines).
+**Status: not signed off. The top's RTL changed in 19d5d4d and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last layout.** Five faults of the top's RTL at the feature stream, the end of a slot and the fill's look were mended in 19d5d4d, and each has a bench run that fails on the RTL before it and passes on the mend (`runs/top_rtl_faults.rst`). The top is therefore being laid out again. That run, clean-3, is `make signoff NUM_CORES=12` at 9dd32e9 in a build folder that started empty, and it did not reach the end before this commit; its slice came out in SIGNOFF PASS (28 checks) with the slice's flow unchanged. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` now passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Each figure comes from the run named in the last column. The run records are in 
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,691 cycles at 8 lanes (limit 1,059,062), 527,345 at 16 lanes | bench test=workload in top-signoff-14 |
+| full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,691 cycles at 8 lanes (limit 1,059,062). A build with 16 lanes misses: 530,411 cycles in its first full-batch timestep, 880 over, and 529,478 in its second. The bench's `timestep_cycles_at_16_lanes` (527,345) is the 8-lane figure scaled, not a measurement | bench test=workload in top-signoff-14; lanes16-workload-1 (`runs/lanes16_throughput.rst`) |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 on slice-route-5, flow of f45d5d5 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the same database; SIGNOFF OPEN in clean-2, where only the RTL comparison failed, on its `tool:` row | top-signoff-14b on top-route-14, fd0e7df; clean-2 |
@@ -33,11 +33,11 @@ Each figure comes from the run named in the last column. The run records are in 
 | routing of the top | no overflow, no violations | global route without overflow, detailed route and every mend round 0 violations, 1,395,016 um of wire; signoff routing and LVS pass | top-route-14, top-signoff-14 |
 | static IR in the slice | 0.5% of its share | 0.406% VDD, 0.420% VSS at 1.25 times virus power from its M7 pins | flat-ir-16 (slice-signoff-5's virus power) |
 | static IR at 1.25 times virus power | at most 3% per rail | 1.01% VDD, 0.93% VSS, flat across the levels, with measured power at both levels; no hot spot by the specification's line (maps in `doc/ir.rst`) | flat-ir-18 on top-route-14 and slice-route-5, fd0e7df |
-| power and static IR of the top in signoff | IR within 5% at the workload's power | 279.5 mW on the workload window at TT, 1.61% VDD (11.2 mV), 1.17% VSS | top-signoff-14 |
+| power and static IR of the top in signoff | IR at most 1.9% per rail at the workload's power (the top's share of the IR budget) | 279.5 mW on the workload window at TT, 1.61% VDD (11.2 mV), 1.17% VSS | top-signoff-14 |
 | DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-5, top-signoff-14 |
-| bench | every run passes | the top's bench and every gate-level run of the top pass, and the slice's 3 runs | top-signoff-14, slice-signoff-5 |
-| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.8% and 96.5% | slice-mutants-1, top-mutants-2 (`doc/verification.rst`) |
-| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17, top-signoff-14 |
+| bench | every run passes | the top's 11 runs pass on the RTL of 19d5d4d (rtl27-bench2), and the slice's 3 runs; the gate-level runs of the top passed on top-route-14, before the mend | rtl27-bench2 at 9dd32e9, slice-signoff-5, top-signoff-14 |
+| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.6% and 96.6% on the mended RTL with the five new runs | slice-mutants-1; ci-rehearsal-8 at 9dd32e9 |
+| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17; ci-rehearsal-8 at 9dd32e9 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | scan-shift-18 on top-route-14 |
 | BIST on the final netlists | every SRAM passes in simulation on the final netlist | 36 of 36 pass in one gate-level run of the top's and the eight slices' final netlists; a planted fault drops exactly its own pass bit | bist-gate-3 on the netlists of top-route-14 and slice-route-5 |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on fd0e7df |
@@ -67,13 +67,14 @@ The project needs these tools on the machine:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, the vector check, both benches with mutants (and coverage at the slice), the slice through placement with the flow gate, the floorplan check, and `signoff run --early` at both levels. Its parts run side by side, the top's signoff run on all but two of `NUM_CORES`. It took 582 s on 8 cores from a fresh clone of 4adb0e8 with an empty HOME and nothing beside it (ci-rehearsal-7, `runs/README.rst`). |
+| `make ci` | the test command that `.ci/run` calls: model tests, the vector check, both benches with coverage and mutants, the slice through placement with the flow gate, the floorplan check, and `signoff run --early` at both levels. Its parts run side by side, the top's signoff run on all but two of `NUM_CORES`. It took 1,603 s on 8 cores from a fresh clone of 9dd32e9 with an empty HOME, beside a layout run at twelve threads (ci-rehearsal-8, `runs/ci_time.rst`), and 582 s alone before the top's coverage and five bench runs were added (ci-rehearsal-7). |
 | `make place-slice`, `make place-top` | each level through detailed placement |
 | `make signoff-slice`, `make signoff-top` | a level's clock tree, routing, post-route repair (at the top also its mend stage), GDS and hand-off views (`build/flow/LEVEL/views/`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, the flow's final SDC and each mode's SDC; Herse-LSTM integration, Hand-off views), then its full `signoff run` |
 | `make check-scan-shift`, `check-four-state`, `check-vt-share`, `check-utilization`, `check-clock-tree`, `check-flat-timing`, `check-flat-ir` | the project's own sign-off scripts, each with a record in `runs/` |
 | `make check-bist-gate` | memory BIST of all 36 SRAMs through the top's ports, in one Verilator run of the top's and the eight slices' final netlists, clean and with faults planted in the SRAM models (`runs/bist_gate.rst`). `BIST_GATE_TOP` and `BIST_GATE_SLICE` name other netlists. |
 | `make report-slice-pins` | the setup slack at every slice input of the routed top, as the slice's Liberty view gives it and flat with both netlists, by the slew at the pin (`runs/slice_pins.rst`); a report with no verdict |
-| `make signoff` | both levels to GDS with their full `signoff run`, then every own script; it fails at the end if any of them failed, and counts a level's SIGNOFF OPEN (exit 0) as passed. In clean-2 it took 235.6 min at 8 threads, resuming an empty-folder build after the top's detailed route (`runs/release.rst`) |
+| `make signoff` | both levels to GDS with their full `signoff run`, then every own script; it fails at the end if any of them failed or if a level's run did not end in SIGNOFF PASS (`scripts/signoff_verdict.py` reads its `report.json`). In clean-2 it took 235.6 min at 8 threads, resuming an empty-folder build after the top's detailed route (`runs/release.rst`) |
+| `make bench-top-lanes16` | the top bench on a copy of the RTL with `LANES = 16` in `build/lanes16` (`runs/lanes16_throughput.rst`) |
 | `make clock-trim-plan` | proposes the clock buffers that the top's mend stage takes out (`TOP_MEND_TRIM_CELLS`), from a routed top's final database and the slice's own clock arrivals |
 | `make vectors` | writes `tests/cases/` from the reference model |
 
@@ -83,8 +84,10 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: top-route-13 (`make views-top` at 12 threads from the files of 927d332, RTL as last changed in ca736e0, synthesis and placement of top-route-12 from 963f82f) with its mend, final and views stages run again by `make views-top` at 8 threads from fd0e7df. The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). clean-2 rebuilt both from an empty build folder at 6537667 to the same databases, and its sign-off runs and own scripts gave the same figures (`runs/release.rst`).
 
+- The mended top RTL of 19d5d4d has no layout yet. clean-3 (`make signoff NUM_CORES=12` at 9dd32e9, empty build folder) passed the slice and was still laying out the top at this commit. Until it ends, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
+- The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked), among them the free-slot field of two status packets.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
-- `make signoff` counts a level that ends in SIGNOFF OPEN as passed, because signoff exits with 0 then. In clean-2 it named only flat timing among its failures, while the top ended in SIGNOFF OPEN. Read each level's verdict line.
 - Flat timing of top-route-14 with slice-route-5 misses setup by 27.1 ps at SS into `u_slice[7]/st_req_wdata_q[15]` (func and bist; was 58.9 ps; the same in clean-2). Hold passes at FF (+5.0 to +10.4 ps). The top's sign-off times the slices through their Liberty view, which slice-pins-1 found optimistic at every slice input by 8 to 85 ps (median 36 ps): `write_timing_model` leaves the derates out of its arcs (about 20 ps), and 272 of the slice's 280 inputs feed a hold cell first, whose delay grows with the top's slow edges (`runs/slice_pins.rst`). With the change given in `runs/slice_pins.rst` (branch `s19-slice-hold`, not on main) the slice keeps its hold cells behind its input buffers; rebuilt from empty, it signs off with +29.5 ps of setup (was +2.1 ps) and cuts the slew part by about a third, but flat timing needs the top rebuilt on the new views with a margin for the derates on every path into a slice, which is a full top run and was not started.
 - The top's own Liberty view is written by the same command, so its arcs leave the derates out too, of the order of 30 ps at the top's insertion (not measured). Herse-LSTM integration notes (Hand-off views) tell the integrator to add that margin or to time the block flat.
 - The slice's Liberty view gives its input pins no transition limit, so neither the flow's repairs before the mend nor sign-off's electrical check hold the nets into the slices to one. On top-route-13, 107 slice inputs read over 320 ps at SS, up to 1.72 ns on scan inputs. The mend stage now repairs them to the library's 320 ps (`flow/herse_top/mend_edits.tcl`), which the final SDC then carries; the cause-level fix is a transition limit in the slice's view or the top's constraints from the start of the flow, which means a full top rerun.
@@ -93,11 +96,11 @@ The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: to
 - The top's tree is balanced on placement estimates. On top-route-13 the estimate put the latest sink at 671.4 ps and the extraction at 581.8 ps, mostly because the slice branch came out 60 to 90 ps faster routed (`runs/top_route13.rst`).
 - The slice's clock gates do not sit at one depth (83.3 to 197.2 ps at SS): moving the shallow gates down to the BIST gate's depth would put their enables 40 ps tighter. The slice keeps its own copy of the balance script until its tree is built again with `flow/common/clock_balance.tcl`, which the top uses.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
-- The top bench's runs take 58 s inside signoff (top-signoff-14), over the 40 s that keeps gate-level and mutant runs short (`runs/bench_time.rst`).
+- The top bench's runs take 183 s inside signoff with the five new runs (rtl27-bench2; 58 s in top-signoff-14), over the 40 s that keeps gate-level and mutant runs short (`runs/bench_time.rst`).
 - Three mutant survivors remain (two at the slice, one at the top), and `doc/verification.rst` gives the reason from the design for each.
 - The slice's routed skew at SS (36.9 ps) leaves 3.1 ps of its 40 ps share, and its setup margin is +2.1 ps.
 - Each detailed route of the mend reads every routing window, about 13 minutes a pass on the top however few nets it routes, so the mend took 65.4 minutes on top-route-14.
 
 ## RTL freeze
 
-The RTL of both levels is frozen as last changed in ca736e0. From here on, a change to `rtl/` names in its commit the reason that calls for it: a report of a run, a finding of the design review, or a failing test. The freeze rests on the slice's SIGNOFF PASS (slice-signoff-3, and slice-signoff-5 on its new tree), the top's SIGNOFF OPEN with only the `tool:` row of the RTL comparison (top-signoff-10, again in top-signoff-11), coverage over 90% at both levels, and the own scripts in `make signoff`; none of the open items above calls for an RTL change. The outlines are frozen with it: the slice die is 147.258 x 103.68 um at 56.0% utilization routed (slice-signoff-3, check-utilization), and the top die 635.8 x 342.36 um with 11.958 um channels (top-route-9, unchanged in top-route-11).
+The RTL of both levels was frozen as last changed in ca736e0. From there on, a change to `rtl/` names in its commit the reason that calls for it: a report of a run, a finding of the design review, or a failing test. The slice's RTL is unchanged since. The top's RTL changed once, in 19d5d4d, for five faults at its ports, each with a failing bench run (`runs/top_rtl_faults.rst`). The freeze rested on the slice's SIGNOFF PASS (slice-signoff-3, and slice-signoff-5 on its new tree), the top's SIGNOFF OPEN with only the `tool:` row of the RTL comparison (top-signoff-10, again in top-signoff-11), coverage over 90% at both levels, and the own scripts in `make signoff`; none of the open items above calls for another RTL change. The outlines are frozen with it: the slice die is 147.258 x 103.68 um at 56.0% utilization routed (slice-signoff-3, check-utilization), and the top die 635.8 x 342.36 um with 11.958 um channels (top-route-9, unchanged in top-route-11).
