@@ -12,7 +12,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # the state-access unit's 60 to 80 um nets on M2 and M3 at twice their
 # half-perimeter, and the global route read up to 228 ps worse than the
 # placement estimate on top-route-13's netlist. Less room on M2 and M3 moves
-# such nets up, where M4 to M7 had 0.6 to 30% in use.
+# such nets up, where M4 to M7 had 0.6 to 30% in use. At 0.15 on M4 to M7
+# the placement of clean-3 kept one M4 edge in the spine at 15 of 14 tracks
+# after 30 extra passes, with M4 at 32% in all, so those layers get 0.10.
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
