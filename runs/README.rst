@@ -1517,10 +1517,55 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `ci_time.rst`_
+   * - clean-3 slice
+     - herse_slice
+     - ``make signoff-slice`` at 6 threads from e092e37 in a fresh worktree with an empty build folder, then its sign-off again inside ``make signoff`` at 9dd32e9: SIGNOFF PASS, 28 checks, ``record`` 18 of 18 equal to slice-signoff-5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_route15.rst`_
+   * - top-route-15 place
+     - herse_top
+     - synthesis and placement of the RTL of 19d5d4d in clean-3 (``make signoff NUM_CORES=12`` at 9dd32e9)
+     - -1.4
+     - -1.4
+     - +17.7 / -7.3
+     - 
+     - 
+     - 52,547
+     - 
+     - `top_route15.rst`_
+   * - top-route-15 cts
+     - herse_top
+     - clock tree
+     - +34.9
+     - 0
+     - -3.3 / -38.3
+     - 
+     - 
+     - 64,063
+     - 
+     - `top_route15.rst`_
+   * - top-route-15 grt-a
+     - herse_top
+     - global route with 0.15 on M4 to M7: GRT-0116 after 30 extra passes, 64.1 min
+     - 
+     - 
+     - 
+     - 1 (M4)
+     - 
+     - 
+     - 
+     - `top_route15.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
 .. _top_rtl_faults.rst: top_rtl_faults.rst
+.. _top_route15.rst: top_route15.rst
 .. _slice_placement_lanes8.rst: slice_placement_lanes8.rst
 .. _slice_placement_repair.rst: slice_placement_repair.rst
 .. _slice_first_synthesis.rst: slice_first_synthesis.rst
