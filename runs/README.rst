@@ -1561,6 +1561,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_route15.rst`_
+   * - top-route-15 grt-b
+     - herse_top
+     - global route with 0.10 on M4 to M7 (68b46a3, ``make views-top NUM_CORES=12``): no overflow after 11 extra passes, 1,517,110 um; after the stage's slew and hold repair
+     - -11.9
+     - -52.5
+     - +20.0 / 
+     - 0
+     - 
+     - 
+     - 
+     - `top_route15.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

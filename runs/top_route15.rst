@@ -68,9 +68,40 @@ layer. The derating of M4 to M7 is now 0.10, which adds about 6% of their
 tracks, and the global route runs again from the same clock-tree database
 (``make views-top NUM_CORES=12`` at 68b46a3).
 
+The second global route (top-route-15 grt-b) ended with no overflow after 11
+extra passes and 1,517,110 um of wire, and the stage took 44.7 minutes. Its
+hook repaired slew and hold, and ended near top-route-13's stage::
+
+    globalroute__timing__setup__ws -11.9416     (before the hook)
+    globalroute__timing__hold__ws -11.3911
+    worst slack max -11.94                      (after the hook)
+    worst slack min 20.00
+    tns max -52.51
+
+.. list-table:: Global-route stage, after the hook
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - wire (um)
+   * - top-route-13 (RTL of ca736e0)
+     - -17.0
+     - -61.7
+     - +11.5
+     - 
+   * - top-route-15 grt-b (RTL of 19d5d4d)
+     - -11.9
+     - -52.5
+     - +20.0
+     - 1,517,110
+
 Not done
 --------
 
-The top's detailed route, post-route stage, mend, final stage, views, its
-sign-off run and the own scripts on the new top had not run when this record
-was written.
+The detailed route started at 12 threads and had ended its first pass with
+19,497 violations (top-route-1: 18,215) when this record was written; it is
+stopped with the session and runs again from the global-route database. The
+post-route stage, mend, final stage, views, the top's sign-off run and the
+own scripts on the new top have not run.

@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last layout.** Five faults of the top's RTL at the feature stream, the end of a slot and the fill's look were mended in 19d5d4d, and each has a bench run that fails on the RTL before it and passes on the mend (`runs/top_rtl_faults.rst`). The top is therefore being laid out again in clean-3, which started as `make signoff NUM_CORES=12` at 9dd32e9 in a build folder that started empty. Its slice came out in SIGNOFF PASS (28 checks, every recorded figure equal to slice-signoff-5). The top was placed and its clock tree built, but its global route ended with one M4 edge in the spine over capacity, so M4 to M7 now get 0.10 of derating in place of 0.15 (68b46a3) and the top runs again from the clock tree (`runs/top_route15.rst`). The top had not reached its detailed route's end at this commit. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` now passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The top's RTL changed in 19d5d4d and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last layout.** Five faults of the top's RTL at the feature stream, the end of a slot and the fill's look were mended in 19d5d4d, and each has a bench run that fails on the RTL before it and passes on the mend (`runs/top_rtl_faults.rst`). The top is therefore being laid out again in clean-3, which started as `make signoff NUM_CORES=12` at 9dd32e9 in a build folder that started empty. Its slice came out in SIGNOFF PASS (28 checks, every recorded figure equal to slice-signoff-5). The top was placed and its clock tree built, but its global route ended with one M4 edge in the spine over capacity, so M4 to M7 now get 0.10 of derating in place of 0.15 (68b46a3) and the top runs again from the clock tree (`runs/top_route15.rst`). The second global route has no overflow (setup -11.9 ps and hold +20.0 ps at SS after its repair), and the top's detailed route was in its second pass at this commit. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` now passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: top-route-13 (`make views-top` at 12 threads from the files of 927d332, RTL as last changed in ca736e0, synthesis and placement of top-route-12 from 963f82f) with its mend, final and views stages run again by `make views-top` at 8 threads from fd0e7df. The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). clean-2 rebuilt both from an empty build folder at 6537667 to the same databases, and its sign-off runs and own scripts gave the same figures (`runs/release.rst`).
 
-- The mended top RTL of 19d5d4d has no finished layout yet. clean-3 passed the slice and built the top's placement and clock tree (setup +34.9 ps at SS after the tree); its first global route overflowed on one M4 edge and runs again at 68b46a3 (`runs/top_route15.rst`). Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- The mended top RTL of 19d5d4d has no finished layout yet. clean-3 passed the slice and built the top's placement and clock tree (setup +34.9 ps at SS after the tree); its first global route overflowed on one M4 edge, and the second, at 68b46a3, has none; the detailed route and every stage after it remain (`runs/top_route15.rst`). Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
 - A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
 - The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked), among them the free-slot field of two status packets.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
