@@ -1179,6 +1179,30 @@ module herse_top_tb;
     end
   endfunction
 
+  // The interface does not say when a status packet takes its free-slot count. Taken FLAG_GUARD_CYCLES or more
+  // after the last slot change that the run caused, it must be exact. Closer to the change it may lie anywhere from
+  // low to high.
+  function automatic void check_free_slots(input int index, input int settled, input int low, input int high,
+                                           input realtime changed);
+    longint after;
+    if (index >= status_log.size()) begin
+      fail($sformatf("status packet %0d missing", index));
+      return;
+    end
+    after = longint'((status_log[index].t - changed) / realtime'(core_period_ps));
+    note($sformatf("status packet %0d: %0d free slots, %0d cycles after the last slot change", index,
+                   status_log[index].free_slots, after));
+    if (after > FLAG_GUARD_CYCLES) begin
+      if (status_log[index].free_slots != settled) begin
+        fail($sformatf("status packet %0d reports %0d free slots %0d cycles after the last slot change, expected %0d",
+                       index, status_log[index].free_slots, after, settled));
+      end
+    end else if (status_log[index].free_slots < low || status_log[index].free_slots > high) begin
+      fail($sformatf("status packet %0d reports %0d free slots %0d cycles after the last slot change, expected %0d to %0d",
+                     index, status_log[index].free_slots, after, low, high));
+    end
+  endfunction
+
   function automatic void require_checkpoint(input int id, input int count);
     if ((checkpoint_seen[id] & (1 << count)) == 0) begin
       fail($sformatf("stream %0d never completed its checkpoint with count %0d", id, count));
@@ -1212,6 +1236,15 @@ module herse_top_tb;
         flag.value = 0;
       end
       flag_events.push_back(flag);
+    end
+  end
+
+  // last read beat of each state base, which ends a fill
+  realtime state_read_time [logic [27:0]];
+
+  always @(posedge clk_noc) begin
+    if (m_axi_rvalid && m_axi_rready && u_mem.r_beat_addr >= STATE_BASE) begin
+      state_read_time[u_mem.r_beat_addr[39:12]] = $realtime;
     end
   end
 
@@ -1942,7 +1975,10 @@ module herse_top_tb;
   endtask
 
   // A configuration and then a BIST start, each right behind the last beat of a first frame on an idle engine.
-  // The reservation makes the engine busy, so both are refused and the frames run as usual.
+  // The reservation makes the engine busy, so both are refused and the frames run as usual. The feature stream
+  // is held only for a frame of a stream that already holds a slot, a running BIST and a reset, so each packet
+  // must be taken in the cycle after the frame's last beat. A packet taken later would also miss the reservation
+  // that this run is about.
   task automatic run_refusal_behind_frame();
     int tag_frame;
     int tag_packet;
@@ -1960,6 +1996,9 @@ module herse_top_tb;
     wait_accepted(tag_packet, 2_000, "the configuration behind the first frame of stream 8");
     gap = longint'((tag_accept_time[tag_packet] - tag_accept_time[tag_frame]) / realtime'(core_period_ps));
     note($sformatf("configuration taken %0d cycles after the last beat of stream 8", gap));
+    if (gap != 1) begin
+      fail($sformatf("the configuration was taken %0d cycles after the last beat of stream 8, expected 1", gap));
+    end
     wait_statuses(1, 25_000);
     check_status(0, 0, 31, 1);
     gather = longint'((status_log[0].t - tag_accept_time[tag_frame]) / realtime'(core_period_ps));
@@ -1977,6 +2016,9 @@ module herse_top_tb;
     wait_accepted(tag_packet, 2_000, "the BIST start behind the first frame of stream 9");
     gap = longint'((tag_accept_time[tag_packet] - tag_accept_time[tag_frame]) / realtime'(core_period_ps));
     note($sformatf("BIST start taken %0d cycles after the last beat of stream 9", gap));
+    if (gap != 1) begin
+      fail($sformatf("the BIST start was taken %0d cycles after the last beat of stream 9, expected 1", gap));
+    end
     wait_statuses(2, 50_000);
     check_status(1, 1, 31, 1);
     wait_results_done(SHORT_TIMESTEP_CYCLES);
@@ -1989,13 +2031,16 @@ module herse_top_tb;
   // The next utterance of a stream whose eou frame has run or is stored waits until the old slot is free, and
   // then starts from zero state. Stream 40 sends it 22 cycles after its last result, while the boundary still
   // sends the results of three other streams. After a core reset, stream 45 sends it right behind its eou frame.
-  // A miss in the first case is reported and the run goes on to the second, so that both are seen.
+  // In both cases the two frames of the new utterance and the first frame of another stream behind them run
+  // against the model, the other stream in slot 1. A miss in the first case is reported and the run goes on to
+  // the second, so that both are seen.
   task automatic run_next_utterance();
+    int tag_first;
     int tag_other;
     int mark;
     bit seen;
     bit taken;
-    start_run(DEFAULT_FRAME_WAIT, 4 * SHORT_TIMESTEP_CYCLES + 40_000);
+    start_run(DEFAULT_FRAME_WAIT, 6 * SHORT_TIMESTEP_CYCLES + 40_000);
 
     // four streams end their utterances in one timestep, 40 in slot 0
     for (int id = loop_start + 40; id < 44; id++) begin
@@ -2009,23 +2054,25 @@ module herse_top_tb;
       fail("every result of timestep 0 had left before the next utterance of stream 40 was sent");
     end
     open_stream(40, 0, 0, 0, 0, 0, 0);
-    void'(send_frame(40, 0, 1, 1, 0));
-    void'(send_frame(40, 1, 0, 0, 0));
-    open_stream(44, 0, 0, 0, 0, 0, -1);
-    tag_other = send_frame(44, 1, 0, 0, -1);
+    tag_first = send_frame(40, 0, 1, 1, 0);
+    void'(send_frame(40, 1, 1, 1, 0));
+    open_stream(44, 0, 0, 0, 0, 0, 1);
+    tag_other = send_frame(44, 1, 1, 1, 1);
 
     // The new utterance gathers alone, and its second frame and the frame of 44 are taken once its first frame
-    // has been read. The run stops short of the timestep that runs them.
+    // has been read. Slots 1 to 3 retired with slot 0, and the frame of 44 waits behind the second frame of 40,
+    // so slot 0 is the only one held at status packet 1.
     wait_status_count(2, 20_000, seen);
     if (!seen) begin
       fail("no timestep started for the next utterance of stream 40 after its old slot retired");
     end else begin
       check_status(1, 1, -1, 1);
+      check_free_slots(1, 31, 28, 32, tag_accept_time[tag_first]);
       wait_taken(tag_other, SHORT_TIMESTEP_CYCLES, taken);
       if (!taken) begin
         fail("the second frame of the next utterance of stream 40 and the frame of 44 behind it were not taken");
       end else begin
-        wait_results_done(20_000);
+        wait_results_done(SHORT_TIMESTEP_CYCLES + 20_000);
       end
     end
 
@@ -2036,9 +2083,9 @@ module herse_top_tb;
     void'(send_frame(45, 1, 1, 1, 0));
     open_stream(45, 0, 0, 0, 0, 0, 0);
     void'(send_frame(45, 0, 1, 1, 0));
-    void'(send_frame(45, 1, 0, 0, 0));
-    open_stream(46, 0, 0, 0, 0, 0, -1);
-    tag_other = send_frame(46, 1, 0, 0, -1);
+    void'(send_frame(45, 1, 1, 1, 0));
+    open_stream(46, 0, 0, 0, 0, 0, 1);
+    tag_other = send_frame(46, 1, 1, 1, 1);
 
     // results count from the latest open_stream, so the first one here is that of the eou frame
     wait_stream_results(45, 1, SHORT_TIMESTEP_CYCLES);
@@ -2051,20 +2098,23 @@ module herse_top_tb;
     check_status(mark + 1, 1, 31, 1);
     wait_accepted(tag_other, SHORT_TIMESTEP_CYCLES,
                   "the second frame of the next utterance of stream 45 and the frame of 46 behind it");
-    wait_results_done(20_000);
+    wait_results_done(SHORT_TIMESTEP_CYCLES + 20_000);
     finish_run();
   endtask
 
   // Stream 36 resumes from an area whose completion word is not valid, and its second frame follows at once with
   // the same header. The failed fill frees slot 0, and the second frame is then a first frame that fills and fails
-  // again. Stream 37 behind them runs.
+  // again. Stream 37 behind them runs in slot 1, the only slot held once the second fill has ended. The fill's
+  // read data waits behind tile data, and with the default gather it ended a few cycles before status packet 0.
+  // The gather is lengthened to 3,072 cycles, so that the slots have settled when the packet is sent.
   task automatic run_failed_resume();
     logic [255:0] word;
     int tag_second;
+    int tag_other;
     int index;
     bit refilled;
     longint start;
-    start_run(DEFAULT_FRAME_WAIT, SHORT_TIMESTEP_CYCLES + 40_000);
+    start_run(3 * DEFAULT_FRAME_WAIT, SHORT_TIMESTEP_CYCLES + 40_000);
     seed_area(36, 0, 1);
     word = completion_word(1);
     word[71:64] = 8'h5A;
@@ -2073,7 +2123,7 @@ module herse_top_tb;
     void'(send_frame(36, 0, 0, 0, 0));
     tag_second = send_frame(36, 0, 0, 0, 0);
     open_stream(37, 0, 0, 0, 0, 0, 1);
-    void'(send_frame(37, 1, 1, 1, 1));
+    tag_other = send_frame(37, 1, 1, 1, 1);
     wait_accepted(tag_second, 10_000, "the second frame of stream 36 after its failed fill");
 
     // the second frame reads the area again
@@ -2096,6 +2146,9 @@ module herse_top_tb;
     flag_event(FLAG_SLOT_ERROR, 0);
     wait_statuses(1, 10_000);
     check_status(0, 0, -1, 1);
+    wait_accepted(tag_other, 1, "the frame of stream 37 by status packet 0");
+    check_free_slots(0, 31, 30, 32, state_read_time[base_key(36)] > tag_accept_time[tag_other]
+                                    ? state_read_time[base_key(36)] : tag_accept_time[tag_other]);
     wait_results_done(SHORT_TIMESTEP_CYCLES);
     finish_run();
   endtask
@@ -2103,11 +2156,14 @@ module herse_top_tb;
   // Stream 16 parks after two frames beside three other streams. Stream 17 resumes from the same area as soon as
   // the last result of 16 has left, while the other results are still on their way. Its fill must wait for the
   // park spill and go on from the final state of 16, so 17 takes the third frame of 16 and its model vector.
+  // Stream 17 parks too, into area 1, and its completion word must carry the filled count of 2 plus its own
+  // timestep.
   task automatic run_park_resume();
     realtime filled;
     int index;
     bit found;
     longint start;
+    logic [255:0] word;
     start_run(DEFAULT_FRAME_WAIT, 3 * SHORT_TIMESTEP_CYCLES + 40_000);
     open_stream(16, 0, 1, 0, 0, 0, 0);
     void'(send_frame(16, 0, 1, 1, 0));
@@ -2126,7 +2182,7 @@ module herse_top_tb;
       fail("every result of timestep 1 had left before stream 17 was sent");
     end
     index = u_mem.ar_log_addr.size();
-    open_stream(17, 0, 0, 1, 0, 2, 4);
+    open_stream(17, 0, 1, 1, 0, 2, 4);
     streams[17].base = state_base_of(16);
     streams[17].model_id = 16;
     void'(send_frame(17, 1, 1, 1, 4));
@@ -2153,15 +2209,37 @@ module herse_top_tb;
       fail($sformatf("stream 17 read the area of stream 16 %0d cycles before the park spill wrote its completion word",
                      longint'((checkpoint_time[16][2] - filled) / realtime'(core_period_ps))));
     end
+
+    // Areas are judged by their state base, so from here on the record of 16 describes the resume of 17.
+    streams[16].resumed = 1;
+    streams[16].first_area = 0;
+    streams[16].first_count = 2;
     wait_statuses(3, 20_000);
     check_status(2, 2, 31, 1);
     wait_results_done(SHORT_TIMESTEP_CYCLES);
+
+    // the final state of 17 in area 1
+    start = core_cycle;
+    word = u_mem.peek(area_base_of(16, 1) + 40'(COMPLETION_OFFSET));
+    while (word[71:64] != 8'hA5) begin
+      @(posedge clk_noc);
+      word = u_mem.peek(area_base_of(16, 1) + 40'(COMPLETION_OFFSET));
+      if (core_cycle - start > 20_000) begin
+        fail("stream 17 never wrote its park spill to area 1 of stream 16");
+        end_run();
+      end
+    end
+    if (word[15:0] != 16'd3) begin
+      fail($sformatf("the park spill of stream 17 carries count %0d, expected 3 (2 filled, 1 run)", word[15:0]));
+    end
+    wait_checkpoint(16, 3, 2_000);
     finish_run();
   endtask
 
   // Stream 16 sends a frame while its first is still unused, so the feature stream is held, and that frame ends on
   // its second data beat. Frames that end on their first and third data beats follow, then a good frame. Every
-  // framing error goes into the first status packet after the beat that ends it was taken.
+  // framing error goes into the first status packet after the beat that ends it was taken. The short frames carry
+  // the data of frame 2, so the result of the good frame (frame 1) also shows that none of them was written.
   task automatic run_held_framing();
     logic [255:0] beats [$];
     int endings [3];
@@ -2169,7 +2247,7 @@ module herse_top_tb;
     int tag_good;
     realtime taken;
     endings = '{2, 1, 3};
-    start_run(DEFAULT_FRAME_WAIT, SHORT_TIMESTEP_CYCLES + 40_000);
+    start_run(DEFAULT_FRAME_WAIT, 2 * SHORT_TIMESTEP_CYCLES + 40_000);
 
     // out of the reach of the guard after reset, so that status packet 0 must report the first error
     wait_core_cycles(500);
@@ -2179,14 +2257,14 @@ module herse_top_tb;
       beats.delete();
       beats.push_back(frame_header(16, 0, 0, 0, 0, 0, state_base_of(16), noise()));
       for (int b = loop_start + 1; b <= endings[k]; b++) begin
-        beats.push_back(frame_beat(16, 1, b));
+        beats.push_back(frame_beat(16, 2, b));
       end
       tags[k] = push_packet(beats, 1, FLAG_FRAMING, 0);
     end
-    tag_good = send_next_frame(16, 1, 0, 0, 0);
+    tag_good = send_next_frame(16, 1, 1, 1, 0);
 
     // The timestep of the second frame starts only once that frame is stored, so every beat ahead of it has been
-    // taken by status packet 1. The run ends there.
+    // taken by status packet 1.
     wait_statuses(2, SHORT_TIMESTEP_CYCLES);
     check_status(0, 0, 31, 1);
     check_status(1, 1, 31, 1);
@@ -2203,6 +2281,7 @@ module herse_top_tb;
                        longint'((status_log[1].t - taken) / realtime'(core_period_ps))));
       end
     end
+    wait_results_done(SHORT_TIMESTEP_CYCLES);
     finish_run();
   endtask
 
