@@ -1572,6 +1572,39 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_route15.rst`_
+   * - bench-checks-0
+     - herse_top
+     - bench (``--only lock,design,bench -j 3``) at 55d5197, before the new checks: 15 of 15 items pass, 206 s of run time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
+   * - bench-checks-1
+     - herse_top
+     - bench at 6b9581e, with the five fault runs asserting results, gap, count and free slots: 15 of 15 items pass, 217 s of run time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
+   * - bench-checks-2
+     - herse_top (LANES 16 copy)
+     - ``make bench-top-lanes16`` at 6b9581e: 14 of 15 items pass, the workload fails its throughput check alone (530,411 cycles)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -94,21 +94,143 @@ the mend (lanes16-bench-3, ``make bench-top-lanes16``) the five new runs and
 the other nine pass, and the workload fails on its throughput check alone, as
 it does on e092e37 (530,411 cycles, ``runs/lanes16_throughput.rst``).
 
+Checks added
+------------
+
+The five runs first printed or skipped some of their outcomes. At 6b9581e
+they assert them, from the rules of Herse-LSTM interface given in the table.
+The RTL is that of 19d5d4d, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - rule
+   * - ``next_utterance``
+     - both frames of each new utterance, and the first frame of stream 44 (46
+       after the core reset) behind them, give the model's results; 44 and 46
+       run in slot 1; status packet 1 reports 31 free slots
+     - Streams and slots; Timesteps
+   * - ``held_framing``
+     - the good frame gives the model's result for frame 1; the short frames
+       now carry the data of frame 2, so a short frame that was written would
+       change it
+     - Feature stream
+   * - ``refusal_behind_frame``
+     - the configuration and the BIST start are each taken in the cycle after
+       the frame's last beat
+     - Streams and slots; Configuration and BIST
+   * - ``park_resume``
+     - stream 17 now parks as well, into area 1, and its completion word must
+       hold a count of 3 (2 filled, 1 run), with the area equal to the model
+       after frame 2 of stream 16
+     - Card memory layout (Stream state); Spill and fill
+   * - ``failed_resume``
+     - status packet 0 reports 31 free slots
+     - Streams and slots; Spill and fill
+
+The gap check rests on the cases in which the interface holds the feature
+stream: a frame of a stream that already holds a slot, a running BIST and a
+reset. A first frame with a free slot and a refused packet are none of these.
+A later packet would also let the reservation reach the idle decision first,
+so the run would no longer meet the fault it was written for.
+
+The interface does not say when a status packet takes its free-slot count. The
+bench therefore asks for the exact count only when the packet comes more than
+200 cycles after the run's last slot change (the guard it already uses for the
+flags), and otherwise for a count between the values before and after the
+change. In ``failed_resume`` the second fill's read data waits behind tile data
+until the gather ends, so with the default ``frame_wait`` the fill ended 13
+cycles before status packet 0, and the RTL reported 30 free slots, which the
+rule allows. We lengthened the run's gather to 3,072 cycles. The fill then ends
+1,450 cycles before the packet, and the RTL reports 31. In ``next_utterance``
+status packet 1 comes 1,056 cycles after the new first frame of stream 40 and
+reports 31.
+
+Each new check was seen to fail once, on a temporary change to the bench's
+expectation alone, built outside signoff from its ``build.log.cmd`` and run
+with the same seed. The changes were then taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - expectation changed to
+     - failure
+   * - ``refusal_behind_frame``
+     - a gap of 2 cycles
+     - ``the configuration was taken 1 cycles after the last beat of stream 8``
+       (and the same for the BIST start)
+   * - ``next_utterance``
+     - 30 free slots; slot 2 for stream 44; frame 2 for the second frame of
+       45; the vectors of stream 47 for 46
+     - ``status packet 1 reports 31 free slots 1056 cycles after the last slot
+       change``, ``result of stream 44 frame 0 in slot 1, expected slot 2``,
+       ``h of stream 45 frame 2 differs from the model from unit 0`` and the
+       same for 46
+   * - ``failed_resume``
+     - 30 free slots
+     - ``status packet 0 reports 31 free slots 1450 cycles after the last slot
+       change, expected 30``
+   * - ``park_resume``
+     - a count of 4
+     - ``the park spill of stream 17 carries count 3``
+   * - ``held_framing``
+     - frame 2 for the good frame
+     - ``h of stream 16 frame 2 differs from the model from unit 0``
+
+In bench-checks-1 (``signoff run --only lock,design,bench -j 3`` at 6b9581e)
+all 15 items pass, beside a layout run::
+
+    PASS  bench        15 of 15 items passed, 141 s
+            note: the runs took 217 s in all; over 40 s makes gatesim and mutants slow
+
+The same command at 55d5197, before the change (bench-checks-0), gave 134 s
+and 206 s. Two runs grew by the timestep that the new results need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles, bench-checks-0
+     - core cycles, bench-checks-1
+   * - refusal_behind_frame
+     - 268,266
+     - 268,266
+   * - next_utterance
+     - 534,424
+     - 801,949
+   * - failed_resume
+     - 136,375
+     - 136,375
+   * - park_resume
+     - 404,062
+     - 405,676
+   * - held_framing
+     - 134,454
+     - 267,542
+
+The workload timestep is still 1,054,691 cycles. On the 16-lane copy
+(bench-checks-2, ``make bench-top-lanes16 NUM_CORES=3`` at 6b9581e) the five
+runs and the other five pass, and the workload fails on its throughput check
+alone (530,411 cycles), as before.
+
 Not checked
 -----------
 
-- ``next_utterance`` checks that the frames behind each new utterance are taken
-  but not their results, and ``held_framing`` does not check the good frame's
-  result.
-- ``refusal_behind_frame`` prints the gap between the frame's last beat and the
-  packet behind it (one cycle) but does not assert it.
-- ``park_resume`` checks the read order and the resumed stream's data, not the
-  count carried in the completion word.
-- ``failed_resume`` and ``next_utterance`` skip the free-slot field of the
-  status packet. In ``failed_resume`` the RTL of e092e37 reported 30 free
-  slots about 1,000 cycles after the failed fill; the interface does not say
-  when the count is taken, and this was not looked into.
+- The free-slot count of a status packet that comes within 200 cycles of a
+  slot change is held only to a range, since the interface does not say when
+  the count is taken. ``traffic`` (status packet 1) and ``queue`` (status
+  packets 0 to 2) still skip the field.
+- ``next_utterance`` does not check that streams 44 and 46 join the timestep
+  right after the one that takes the new utterance's first frame (the batch of
+  status packet 2). They do join on this RTL, but whether their last beat
+  comes before step 3 of that boundary depends on the engine's own timing.
+- The gap check follows from the list of cases in which the interface holds
+  the feature stream. The interface does not say in so many words that the
+  stream is never held otherwise.
 - The bench's framing rule asks for a report only from errors taken more than
   200 cycles before a status packet.
-- The bench now takes 183 s of run time inside signoff (119 s before), over
-  the 40 s that keeps gate-level and mutant runs short.
+- The bench takes 217 s of run time inside signoff (bench-checks-1), over the
+  40 s that keeps gate-level and mutant runs short.

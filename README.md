@@ -35,7 +35,7 @@ Each figure comes from the run named in the last column. The run records are in 
 | static IR at 1.25 times virus power | at most 3% per rail | 1.01% VDD, 0.93% VSS, flat across the levels, with measured power at both levels; no hot spot by the specification's line (maps in `doc/ir.rst`) | flat-ir-18 on top-route-14 and slice-route-5, fd0e7df |
 | power and static IR of the top in signoff | IR at most 1.9% per rail at the workload's power (the top's share of the IR budget) | 279.5 mW on the workload window at TT, 1.61% VDD (11.2 mV), 1.17% VSS | top-signoff-14 |
 | DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-5, top-signoff-14 |
-| bench | every run passes | the top's 11 runs pass on the RTL of 19d5d4d (rtl27-bench2), and the slice's 3 runs; the gate-level runs of the top passed on top-route-14, before the mend | rtl27-bench2 at 9dd32e9, slice-signoff-5, top-signoff-14 |
+| bench | every run passes | the top's 11 runs pass on the RTL of 19d5d4d (rtl27-bench2, and bench-checks-1 with the added checks), and the slice's 3 runs; the gate-level runs of the top passed on top-route-14, before the mend | rtl27-bench2 at 9dd32e9, bench-checks-1 at 6b9581e, slice-signoff-5, top-signoff-14 |
 | coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.6% and 96.6% on the mended RTL with the five new runs | slice-mutants-1; ci-rehearsal-8 at 9dd32e9 |
 | mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17; ci-rehearsal-8 at 9dd32e9 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | scan-shift-18 on top-route-14 |
@@ -86,7 +86,7 @@ The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: to
 
 - The mended top RTL of 19d5d4d has no finished layout yet. clean-3 passed the slice and built the top's placement and clock tree (setup +34.9 ps at SS after the tree); its first global route overflowed on one M4 edge, and the second, at 68b46a3, has none; the detailed route and every stage after it remain (`runs/top_route15.rst`). Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
 - A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
-- The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked), among them the free-slot field of two status packets.
+- The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked). The interface does not say when a status packet takes its free-slot count, so the bench holds a count within 200 cycles of a slot change only to a range, and four status packets of `traffic` and `queue` skip the field.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
 - Flat timing of top-route-14 with slice-route-5 misses setup by 27.1 ps at SS into `u_slice[7]/st_req_wdata_q[15]` (func and bist; was 58.9 ps; the same in clean-2). Hold passes at FF (+5.0 to +10.4 ps). The top's sign-off times the slices through their Liberty view, which slice-pins-1 found optimistic at every slice input by 8 to 85 ps (median 36 ps): `write_timing_model` leaves the derates out of its arcs (about 20 ps), and 272 of the slice's 280 inputs feed a hold cell first, whose delay grows with the top's slow edges (`runs/slice_pins.rst`). With the change given in `runs/slice_pins.rst` (branch `s19-slice-hold`, not on main) the slice keeps its hold cells behind its input buffers; rebuilt from empty, it signs off with +29.5 ps of setup (was +2.1 ps) and cuts the slew part by about a third, but flat timing needs the top rebuilt on the new views with a margin for the derates on every path into a slice, which is a full top run and was not started.
 - The top's own Liberty view is written by the same command, so its arcs leave the derates out too, of the order of 30 ps at the top's insertion (not measured). Herse-LSTM integration notes (Hand-off views) tell the integrator to add that margin or to time the block flat.
@@ -96,7 +96,7 @@ The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: to
 - The top's tree is balanced on placement estimates. On top-route-13 the estimate put the latest sink at 671.4 ps and the extraction at 581.8 ps, mostly because the slice branch came out 60 to 90 ps faster routed (`runs/top_route13.rst`).
 - The slice's clock gates do not sit at one depth (83.3 to 197.2 ps at SS): moving the shallow gates down to the BIST gate's depth would put their enables 40 ps tighter. The slice keeps its own copy of the balance script until its tree is built again with `flow/common/clock_balance.tcl`, which the top uses.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
-- The top bench's runs take 183 s inside signoff with the five new runs (rtl27-bench2; 58 s in top-signoff-14), over the 40 s that keeps gate-level and mutant runs short (`runs/bench_time.rst`).
+- The top bench's runs take 217 s inside signoff with the five new runs and their added checks (bench-checks-1; 183 s in rtl27-bench2, 58 s in top-signoff-14), over the 40 s that keeps gate-level and mutant runs short (`runs/bench_time.rst`).
 - Three mutant survivors remain (two at the slice, one at the top), and `doc/verification.rst` gives the reason from the design for each.
 - The slice's routed skew at SS (36.9 ps) leaves 3.1 ps of its 40 ps share, and its setup margin is +2.1 ps.
 - Each detailed route of the mend reads every routing window, about 13 minutes a pass on the top however few nets it routes, so the mend took 65.4 minutes on top-route-14.
