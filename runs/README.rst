@@ -1605,6 +1605,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_rtl_faults.rst`_
+   * - bench-checks-3
+     - herse_top (RTL of e092e37)
+     - bench of 6b9581e on the RTL before the mend (``--only lock,design,bench -j 3``): 10 of 15 items pass, each of the five fault runs fails, ``failed_resume`` on the timeout for the second frame of stream 36
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

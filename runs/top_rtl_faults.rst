@@ -144,7 +144,10 @@ change. In ``failed_resume`` the second fill's read data waits behind tile data
 until the gather ends, so with the default ``frame_wait`` the fill ended 13
 cycles before status packet 0, and the RTL reported 30 free slots, which the
 rule allows. We lengthened the run's gather to 3,072 cycles. The fill then ends
-1,450 cycles before the packet, and the RTL reports 31. In ``next_utterance``
+1,450 cycles before the packet, and the RTL reports 31. With the longer gather
+the run still meets fault 3: the bench of 6b9581e on the RTL of e092e37
+(bench-checks-3) fails ``failed_resume`` with the same timeout as bench27-2,
+and the other four new runs fail as well. In ``next_utterance``
 status packet 1 comes 1,056 cycles after the new first frame of stream 40 and
 reports 31.
 
