@@ -1616,6 +1616,39 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_rtl_faults.rst`_
+   * - top-route-15 route
+     - herse_top
+     - detailed route of grt-b at 12 threads (``make views-top NUM_CORES=12`` at 55d5197) in 133.5 min: 19,497 violations after the first pass, as in the stopped first run, none after seven; 1,390,505 um, 737,018 vias
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `top_route15.rst`_
+   * - top-route-15 eco
+     - herse_top
+     - post-route stage: first extraction setup -11.0 ps and hold -11.7 ps; 32 cells to SLVT, 4 sized up, 54 far register leaves, 157 nets routed again; four clock rounds; 217 hold buffers (212 behind input ports) and 324 nets routed again, 0 violations
+     - +3.2
+     - 
+     - +5.3 / 
+     - 
+     - 0
+     - 
+     - 
+     - `top_route15.rst`_
+   * - rtl-checks-1
+     - herse_top
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 3`` at f067de2, beside the top's layout: SIGNOFF PARTIAL with 4 passed; bench 15 of 15, coverage 97.6% of lines and 96.6% of branches, mutants 29 of 30 and 20 of 20 (survivor 30 as before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_rtl_faults.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -97,11 +97,77 @@ hook repaired slew and hold, and ended near top-route-13's stage::
      - +20.0
      - 1,517,110
 
+Detailed route
+--------------
+
+The detailed route ran twice from the same global-route database at 12
+threads. The first run was stopped with the session in its second pass.
+The second run (``make views-top NUM_CORES=12`` at 55d5197, which rebuilt
+nothing before the detailed route) ended with the same 19,497 violations
+after its first pass, and then with none after seven passes in 133.5
+minutes. The top's bench and coverage runs used three other threads for
+part of that time::
+
+    [INFO DRT-0199]   Number of violations = 19497.
+    [INFO DRT-0199]   Number of violations = 2039.
+    [INFO DRT-0199]   Number of violations = 948.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1390505 um.
+    Total number of vias = 737018.
+
+top-route-13 routed 1,394,023 um with 736,320 vias in 43.2 minutes. The
+passes here took three times as long, and that was not looked into.
+
+Post-route stage
+----------------
+
+The first extraction read setup -11.0 ps and hold -11.7 ps, with 8 slew
+misses. 32 cells moved to SLVT and 4 were sized up, for +12.0 ps, and 54
+far register groups got a leaf of their own. The 157 nets that changed
+were routed again with no violation after four passes::
+
+    route_eco routed: setup -11.0 ps, hold -11.7 ps, 8 slew and 0 capacitance misses
+    route_eco rerouted: setup 10.4 ps, hold -29.0 ps, 4 slew and 0 capacitance misses, registers 511.2 to 613.7 ps around 563.0, 18 over 45.5 ps
+    route_eco final: setup 4.1 ps, hold -27.7 ps, 0 slew and 0 capacitance misses, registers 502.1 to 591.0 ps around 543.9, 1 over 45.5 ps
+    route_eco: 217 hold buffers
+
+Four clock rounds brought the registers over the port window from 18 to 1.
+Then 217 hold buffers went in, 212 of them behind input ports, and the 324
+nets they touched were routed again with no violation after four passes.
+The stage ended at setup +3.2 ps and hold +5.3 ps on its own extraction,
+with no slew or capacitance miss, after 119 minutes (top-route-14's took
+44.1)::
+
+    route_eco hold buffers: setup 3.2 ps, hold 5.3 ps, 0 slew and 0 capacitance misses, registers 502.3 to 590.6 ps around 544.9, 1 over 45.5 ps
+
+Mend
+----
+
+The mend read setup +3.2 ps and hold +5.3 ps on the post-route extraction.
+It buffered two early ``clk_core`` leaves (7 NoC-side registers 35.6 ps and
+one tile-loader register 40.6 ps before the mean at SS), and repaired slew
+on 339 nets with 585 cells added or resized, then added 2 hold buffers. Two
+activation-column registers stay late at FF, 48.8 and 52.7 ps after the
+mean of 9,483 registers, and the mend found no bypass for them::
+
+    port_skew: u_act_broadcast/g_column[1].u_column/write_register[19]$_DFF_P_/CLK at +43.5 ps (SS) and +52.7 ps (FF) from the mean
+    port_skew: 9483 registers, mean 519.0 ps (SS) and 328.6 ps (FF), 2 later than 45.5 ps from it
+    [WARNING FLW-0981] port_skew: no bypass brings the late registers inside the window
+
+Whether these two registers count in the sign-off's port window is read
+from the top's sign-off run, which has not run. The 597 cells were placed
+again and 352 nets routed again. That detailed route had reached 6,570
+violations at 70% of its first pass after 16 minutes when this record was
+written.
+
 Not done
 --------
 
-The detailed route started at 12 threads and had ended its first pass with
-19,497 violations (top-route-1: 18,215) when this record was written; it is
-stopped with the session and runs again from the global-route database. The
-post-route stage, mend, final stage, views, the top's sign-off run and the
-own scripts on the new top have not run.
+The mend's detailed route, its slew rounds, the final stage, the views, the
+top's sign-off run and the own scripts on the new top had not ended when
+this record was written. They stop with the session. The stages are stamped
+by their inputs' content, so ``make views-top NUM_CORES=12`` in the same
+build folder starts again at the mend.

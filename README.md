@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last layout.** Five faults of the top's RTL at the feature stream, the end of a slot and the fill's look were mended in 19d5d4d, and each has a bench run that fails on the RTL before it and passes on the mend (`runs/top_rtl_faults.rst`). The top is therefore being laid out again in clean-3, which started as `make signoff NUM_CORES=12` at 9dd32e9 in a build folder that started empty. Its slice came out in SIGNOFF PASS (28 checks, every recorded figure equal to slice-signoff-5). The top was placed and its clock tree built, but its global route ended with one M4 edge in the spine over capacity, so M4 to M7 now get 0.10 of derating in place of 0.15 (68b46a3) and the top runs again from the clock tree (`runs/top_route15.rst`). The second global route has no overflow (setup -11.9 ps and hold +20.0 ps at SS after its repair), and the top's detailed route was in its second pass at this commit. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` now passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The top's RTL changed in 19d5d4d and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last layout.** Five faults of the top's RTL at the feature stream, the end of a slot and the fill's look were mended in 19d5d4d, and each has a bench run that fails on the RTL before it and passes on the mend (`runs/top_rtl_faults.rst`). The top is therefore being laid out again in clean-3, which started as `make signoff NUM_CORES=12` at 9dd32e9 in a build folder that started empty. Its slice came out in SIGNOFF PASS (28 checks, every recorded figure equal to slice-signoff-5). The top was placed and its clock tree built, but its global route ended with one M4 edge in the spine over capacity, so M4 to M7 now get 0.10 of derating in place of 0.15 (68b46a3) and the top runs again from the clock tree (`runs/top_route15.rst`). The second global route has no overflow (setup -11.9 ps and hold +20.0 ps at SS after its repair). The detailed route ended with no violation (1,390,505 um), and the post-route stage with setup +3.2 ps and hold +5.3 ps on its own extraction. The mend was in its detailed route at this commit; the final stage, the views, the top's sign-off run and the own scripts on the new top have not run. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` now passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -36,8 +36,8 @@ Each figure comes from the run named in the last column. The run records are in 
 | power and static IR of the top in signoff | IR at most 1.9% per rail at the workload's power (the top's share of the IR budget) | 279.5 mW on the workload window at TT, 1.61% VDD (11.2 mV), 1.17% VSS | top-signoff-14 |
 | DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-5, top-signoff-14 |
 | bench | every run passes | the top's 11 runs pass on the RTL of 19d5d4d (rtl27-bench2, and bench-checks-1 with the added checks), and the slice's 3 runs; the gate-level runs of the top passed on top-route-14, before the mend | rtl27-bench2 at 9dd32e9, bench-checks-1 at 6b9581e, slice-signoff-5, top-signoff-14 |
-| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.6% and 96.6% on the mended RTL with the five new runs | slice-mutants-1; ci-rehearsal-8 at 9dd32e9 |
-| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17; ci-rehearsal-8 at 9dd32e9 |
+| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.6% and 96.6% on the mended RTL with the five new runs, the same with their added checks | slice-mutants-1; ci-rehearsal-8 at 9dd32e9; rtl-checks-1 at f067de2 |
+| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17; ci-rehearsal-8 at 9dd32e9; rtl-checks-1 at f067de2 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | scan-shift-18 on top-route-14 |
 | BIST on the final netlists | every SRAM passes in simulation on the final netlist | 36 of 36 pass in one gate-level run of the top's and the eight slices' final netlists; a planted fault drops exactly its own pass bit | bist-gate-3 on the netlists of top-route-14 and slice-route-5 |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on fd0e7df |
@@ -84,7 +84,7 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: top-route-13 (`make views-top` at 12 threads from the files of 927d332, RTL as last changed in ca736e0, synthesis and placement of top-route-12 from 963f82f) with its mend, final and views stages run again by `make views-top` at 8 threads from fd0e7df. The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). clean-2 rebuilt both from an empty build folder at 6537667 to the same databases, and its sign-off runs and own scripts gave the same figures (`runs/release.rst`).
 
-- The mended top RTL of 19d5d4d has no finished layout yet. clean-3 passed the slice and built the top's placement and clock tree (setup +34.9 ps at SS after the tree); its first global route overflowed on one M4 edge, and the second, at 68b46a3, has none; the detailed route and every stage after it remain (`runs/top_route15.rst`). Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- The mended top RTL of 19d5d4d has no finished layout yet. clean-3 passed the slice and built the top's placement and clock tree (setup +34.9 ps at SS after the tree); its first global route overflowed on one M4 edge, and the second, at 68b46a3, has none. The detailed route and the post-route stage have ended (setup +3.2 ps, hold +5.3 ps on the stage's extraction), and the mend, the final stage and the views remain (`runs/top_route15.rst`). The mend left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts them is not known yet. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
 - A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
 - The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked). The interface does not say when a status packet takes its free-slot count, so the bench holds a count within 200 cycles of a slot change only to a range, and four status packets of `traffic` and `queue` skip the field.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
