@@ -148,7 +148,9 @@ Mend
 
 The mend read setup +3.2 ps and hold +5.3 ps on the post-route extraction.
 It buffered two early ``clk_core`` leaves (7 NoC-side registers 35.6 ps and
-one tile-loader register 40.6 ps before the mean at SS), and repaired slew
+one tile-loader register 40.6 ps before the mean at SS) and eight early
+``clk_noc`` leaves (the NoC bridge's registers, up to 79.2 ps before the
+mean at SS against a window of 62.5 ps), and repaired slew
 on 339 nets with 585 cells added or resized, then added 2 hold buffers. Two
 activation-column registers stay late at FF, 48.8 and 52.7 ps after the
 mean of 9,483 registers, and the mend found no bypass for them::
@@ -159,9 +161,9 @@ mean of 9,483 registers, and the mend found no bypass for them::
 
 Whether these two registers count in the sign-off's port window is read
 from the top's sign-off run, which has not run. The 597 cells were placed
-again and 352 nets routed again. That detailed route had reached 6,570
-violations at 70% of its first pass after 16 minutes when this record was
-written.
+again and 352 nets routed again. That detailed route went from 10,268
+violations after its first pass to 213 and 83 after the next two, and was
+in its fourth pass when this record was written.
 
 Not done
 --------
