@@ -315,8 +315,15 @@ module herse_batch_former
   end
 
   // The parks of a boundary count as outstanding spills from its start, so a fill of
-  // the same base that starts while the results go out waits for them.
-  assign park_due = park_todo;
+  // the same base that starts while the results go out waits for them. The slot that
+  // park_valid presents is still counted, because the state mover takes its job only
+  // on the next edge.
+  always_comb begin
+    park_due = park_todo;
+    if (park_valid) begin
+      park_due[park_slot] = 1'b1;
+    end
+  end
 
   // Result packets leave between the end of a timestep and the next status packet, while
   // ts_count is one past the number of the timestep that produced them.
