@@ -129,6 +129,12 @@ proc balance_latest {sinks corner} {
 # pads that keep SINKS within both targets
 proc balance_room {sinks} {
   global balance_target balance_pad_ps
+  # A tree cell with no register or macro below it has nothing to balance.
+  # Read as latest at -1e9, such a cell at depth 11 of clean-4's tree got a
+  # thousand pads a round, and the next walk of the tree ran out of nesting.
+  if {[llength $sinks] == 0} {
+    return 0
+  }
   set count 1000
   foreach corner {late early} {
     set room [expr {$balance_target($corner) - [balance_latest $sinks $corner]}]
@@ -292,6 +298,13 @@ proc balance_clock_tree {} {
   balance_read_tree $port
   balance_update
   balance_span "after removal" 1
+  set idle {}
+  foreach {name below} [array get balance_sinks] {
+    if {[llength $below] == 0} {
+      lappend idle $name
+    }
+  }
+  utl::info FLW 998 "clock balance: [llength $idle] tree cells without a sink below, left unpadded: [lrange [lsort $idle] 0 9]"
 
   set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_PAD_CELL)]
   set balance_pad_count 0
