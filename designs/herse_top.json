@@ -84,7 +84,8 @@
       "+test=next_utterance",
       "+test=failed_resume",
       "+test=park_resume",
-      "+test=held_framing"
+      "+test=held_framing",
+      "+test=park_fill_sweep"
     ]
   },
   "spec": "doc/interface.rst",

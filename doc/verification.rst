@@ -70,7 +70,9 @@ writes, or every read of a completion word in a range, with SLVERR. It fails the
 - partial strobes, or empty strobes outside a core reset;
 - a state beat written before the clear of its completion word was acknowledged, or a valid completion word written
   while a state beat of its area is unacknowledged;
-- a fill read of a stream's state while a write to it is outstanding or presented.
+- a fill read of a stream's state while a write to it is outstanding or presented;
+- a fill read of a state base from the header of a parked stream's final result packet until its park spill's
+  completion word is answered (or a write to the base gets an error response).
 
 The engine's own readies may rise in the first cycle after either reset, and the bench offers the configuration
 packet on the feature stream throughout each core reset, so an access in the first cycle after each reset is

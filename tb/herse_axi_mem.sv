@@ -129,6 +129,7 @@ module herse_axi_mem
     longint      due_cycle;
     bit          clear_word;
     bit          state_beat;
+    bit          completion;
   } write_response_t;
 
   typedef struct {
@@ -147,6 +148,13 @@ module herse_axi_mem
   int          area_phase [logic [28:0]];
   int          area_outstanding [logic [28:0]];
   int          base_outstanding [logic [27:0]];
+
+  // State bases whose park spill the host must take as outstanding, from the final result packet of the parked
+  // stream to the response of the spill's completion word. The bench adds them, and an error response on a write
+  // to the base ends the watch too, since such a spill may write no completion word.
+  bit          park_watch [logic [27:0]];
+  int          park_watch_answers [logic [27:0]];
+  realtime     completion_answer_time [logic [27:0]];
 
   int          orphan_wait;
   int          rd_bursts_open;
@@ -255,6 +263,11 @@ module herse_axi_mem
     if (store.exists(address[39:5])) begin
       store.delete(address[39:5]);
     end
+  endfunction
+
+  function automatic void watch_park(input logic [39:0] base);
+    park_watch[base[39:12]] = 1;
+    park_watch_answers[base[39:12]] = 0;
   endfunction
 
   function automatic bit in_state_region(input logic [39:0] address);
@@ -423,6 +436,10 @@ module herse_axi_mem
           if (awvalid && awaddr[39:12] == base) begin
             fail($sformatf("fill read of %h while a spill write to it is presented", araddr));
           end
+          if (park_watch.exists(base)) begin
+            fail($sformatf("fill read of %h before the park spill of its state base ended (%0d of its writes answered)",
+                           araddr, park_watch_answers[base]));
+          end
         end
         burst.addr = araddr;
         burst.len = int'(arlen);
@@ -563,6 +580,7 @@ module herse_axi_mem
             response.due_cycle = cycle + longint'(pick(write_latency_min, write_latency_max));
             response.clear_word = burst.clear_word;
             response.state_beat = in_state_region(burst.addr) && int'(burst.addr[10:0]) < COMPLETION_OFFSET;
+            response.completion = burst.valid_completion;
             response_queue.push_back(response);
           end
         end
@@ -606,6 +624,15 @@ module herse_axi_mem
             end
             if (base_outstanding.exists(response.addr[39:12]) && base_outstanding[response.addr[39:12]] > 0) begin
               base_outstanding[response.addr[39:12]]--;
+            end
+            if (response.completion && response.resp == RESP_OKAY) begin
+              completion_answer_time[response.addr[39:12]] = $realtime;
+            end
+            if (park_watch.exists(response.addr[39:12])) begin
+              park_watch_answers[response.addr[39:12]]++;
+              if (response.completion || response.resp != RESP_OKAY) begin
+                park_watch.delete(response.addr[39:12]);
+              end
             end
           end
         end

@@ -184,6 +184,7 @@ module herse_top_tb;
     int next_frame;
     int slot;
     int results;
+    int result_slot;
     logic [39:0] base;
     int model_id;
   } stream_t;
@@ -270,6 +271,15 @@ module herse_top_tb;
   logic          prev_core_rst_n;
   bit            hid_hold;
   int            hid_hold_after;
+
+  // the last result packet of the boundary in which stream sweep_parked retires, held until sweep_release_cycle
+  bit            sweep_armed;
+  int            sweep_parked;
+  bit            sweep_hold;
+  bit            sweep_released;
+  longint        sweep_release_cycle;
+  longint        sweep_taken_cycle;
+  int            park_watches;
 
   // ---------------------------------------------------------------------------------------------
   // clocks
@@ -425,6 +435,7 @@ module herse_top_tb;
     streams[id].next_frame = resumed ? resume_count : 0;
     streams[id].slot = slot;
     streams[id].results = 0;
+    streams[id].result_slot = -1;
     streams[id].base = state_base_of(id);
     streams[id].model_id = id;
     checkpoint_seen[id] = 0;
@@ -532,6 +543,13 @@ module herse_top_tb;
         hid_header_time = $realtime;
       end
       if (m_axis_hid_tvalid && m_axis_hid_tready) begin
+        if (hid_packet.size() == 0) begin
+          watch_final_park(m_axis_hid_tdata);
+          if (sweep_released) begin
+            sweep_released = 0;
+            sweep_taken_cycle = core_cycle;
+          end
+        end
         hid_packet.push_back(m_axis_hid_tdata);
         if (hid_hold_after > 0 && hid_packet.size() == hid_hold_after && hid_packet[0][3:0] == HID_RESULT) begin
           hid_hold = 1;
@@ -539,6 +557,11 @@ module herse_top_tb;
         end
         if (m_axis_hid_tlast) begin
           handle_packet();
+          if (sweep_armed && hid_packet[0][3:0] == HID_RESULT && streams[sweep_parked].results > 0
+              && results_this_timestep == status_log[status_log.size() - 1].batch - 1) begin
+            sweep_armed = 0;
+            sweep_hold = 1;
+          end
           hid_packet.delete();
           hid_header_seen = 0;
         end else if (hid_packet.size() > 40) begin
@@ -551,10 +574,36 @@ module herse_top_tb;
     prev_hid_valid <= m_axis_hid_tvalid;
     prev_hid_ready <= m_axis_hid_tready;
     prev_hid_payload <= {m_axis_hid_tlast, m_axis_hid_tdata};
-    hid_ready <= !hid_hold && !chance(hid_stall_pct);
+    if (sweep_hold && core_cycle + 1 >= sweep_release_cycle) begin
+      sweep_hold = 0;
+      sweep_released = 1;
+    end
+    hid_ready <= !hid_hold && !sweep_hold && !chance(hid_stall_pct);
   end
 
   assign m_axis_hid_tready = hid_ready;
+
+  // A parked stream's park spill is outstanding from the start of the boundary that sends its final result, so
+  // its state base is watched from that packet's header until the spill's completion word is answered. A
+  // completion answered after the status packet of the timestep that just ended can only be that spill's, and
+  // then there is nothing left to watch.
+  function automatic void watch_final_park(input logic [127:0] header);
+    int id;
+    logic [27:0] base;
+    id = int'(header[23:8]);
+    if (header[3:0] != HID_RESULT || !header[29] || id >= MAX_STREAMS || !streams[id].known) begin
+      return;
+    end
+    if (!streams[id].park || streams[id].checkpoint) begin
+      return;
+    end
+    base = streams[id].base[39:12];
+    if (u_mem.completion_answer_time.exists(base) && u_mem.completion_answer_time[base] > last_status_time) begin
+      return;
+    end
+    u_mem.watch_park(streams[id].base);
+    park_watches++;
+  endfunction
 
   function automatic void handle_packet();
     logic [127:0] header;
@@ -631,6 +680,7 @@ module herse_top_tb;
     expectations[index].done = 1;
     if (id < MAX_STREAMS) begin
       streams[id].results++;
+      streams[id].result_slot = slot;
     end
     if (expectations[index].slot >= 0 && slot != expectations[index].slot) begin
       fail($sformatf("result of stream %0d frame %0d in slot %0d, expected slot %0d", id,
@@ -924,6 +974,10 @@ module herse_top_tb;
     results_this_timestep = 0;
     last_result_slot = -1;
     u_mem.null_strobes_allowed = 1;
+    u_mem.park_watch.delete();
+    sweep_armed = 0;
+    sweep_hold = 0;
+    sweep_released = 0;
     for (int id = loop_start; id < MAX_STREAMS; id++) begin
       streams[id].known = 0;
     end
@@ -2285,6 +2339,107 @@ module herse_top_tb;
     finish_run();
   endtask
 
+  // Resumes sent as soon as the final result packet of a parked stream has been taken, from the same state base.
+  // The park spill is outstanding from the start of that boundary, so the fill must wait for its last write
+  // response, and the memory model fails a read of the base before it. A fill that misses the spill can do so only
+  // in one phase of a look that visits each slot once every 32 cycles. Each round therefore holds the boundary's
+  // last result packet and releases it on a cycle equal to the round number plus the parked stream's slot, modulo
+  // 32, so that the rounds together end the boundary in every phase.
+  //
+  // Round k: stream k parks into area 0 beside a plain stream 64 + k. Stream 128 + k then resumes from that area
+  // with checkpoints on, and the next round's two first frames follow. The resumed stream runs frame 1 of stream k
+  // against the model, and its checkpoint must carry count 2 in area 1.
+  localparam int SWEEP_ROUNDS = 32;
+
+  task automatic run_park_fill_sweep();
+    int parked;
+    int plain;
+    int resumed;
+    int tag;
+    longint start;
+    longint release_at;
+    int phase;
+    start_run(300, longint'(SWEEP_ROUNDS + 3) * timestep_limit(3));
+    u_mem.read_latency_min = 2;
+    u_mem.read_latency_max = 4;
+    u_mem.write_latency_min = 1;
+    u_mem.write_latency_max = 4;
+    open_stream(0, 0, 1, 0, 0, 0, -1);
+    void'(send_frame(0, 1, 1, 1, -1));
+    open_stream(64, 0, 0, 0, 0, 0, -1);
+    streams[64].model_id = 32;
+    void'(send_frame(64, 1, 1, 1, -1));
+
+    for (int round = loop_start; round < SWEEP_ROUNDS; round++) begin
+      parked = round;
+      sweep_parked = parked;
+      sweep_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      sweep_armed = 1;
+      wait_stream_results(parked, 1, 2 * timestep_limit(3));
+
+      // the resume and the next round's first frames, as soon as the parked stream's result has been taken
+      if (!u_mem.park_watch.exists(base_key(parked))) begin
+        fail($sformatf("round %0d: the park spill of stream %0d had ended when its result packet was taken", round,
+                       parked));
+      end
+      resumed = 128 + round;
+      open_stream(resumed, 1, 0, 1, 0, 1, -1);
+      streams[resumed].base = state_base_of(parked);
+      streams[resumed].model_id = parked;
+      tag = send_frame(resumed, 1, 1, 1, -1);
+      streams[parked].checkpoint = 1;
+      streams[parked].resumed = 1;
+      streams[parked].first_area = 0;
+      streams[parked].first_count = 1;
+      if (round + 1 < SWEEP_ROUNDS) begin
+        open_stream(round + 1, 0, 1, 0, 0, 0, -1);
+        void'(send_frame(round + 1, 1, 1, 1, -1));
+        plain = 64 + round + 1;
+        open_stream(plain, 0, 0, 0, 0, 0, -1);
+        streams[plain].model_id = (32 + round + 1) % MODEL_STREAMS;
+        void'(send_frame(plain, 1, 1, 1, -1));
+      end
+
+      // the last result packet of the boundary waits until the resume has been looking for a while
+      start = core_cycle;
+      while (!sweep_hold) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 2_000) begin
+          fail($sformatf("round %0d: the result of stream %0d was the last of its boundary, so nothing was held",
+                         round, parked));
+          end_run();
+        end
+      end
+      wait_accepted(tag, 2_000, $sformatf("the resume of stream %0d", parked));
+      release_at = core_cycle + 128;
+      phase = (round + streams[parked].result_slot) % 32;
+      release_at += longint'((phase - int'(release_at % 32) + 32) % 32);
+      sweep_release_cycle = release_at;
+      note($sformatf("round %0d: stream %0d in slot %0d, last result packet of the boundary released at cycle %0d",
+                     round, parked, streams[parked].result_slot, release_at));
+      start = core_cycle;
+      while (sweep_hold || sweep_released) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 2_000) begin
+          fail($sformatf("round %0d: the held result packet was not taken after its release", round));
+          end_run();
+        end
+      end
+      if (sweep_taken_cycle != release_at) begin
+        fail($sformatf("round %0d: the held result packet was taken at cycle %0d, not at %0d", round,
+                       sweep_taken_cycle, release_at));
+      end
+    end
+
+    wait_results_done(3 * timestep_limit(3));
+    for (int round = loop_start; round < SWEEP_ROUNDS; round++) begin
+      require_checkpoint(round, 1);
+      wait_checkpoint(round, 2, 40_000);
+    end
+    note($sformatf("%0d park spills watched", park_watches));
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
 
   initial begin
@@ -2312,6 +2467,13 @@ module herse_top_tb;
     prev_core_rst_n = 0;
     hid_hold = 0;
     hid_hold_after = 0;
+    sweep_armed = 0;
+    sweep_parked = 0;
+    sweep_hold = 0;
+    sweep_released = 0;
+    sweep_release_cycle = 0;
+    sweep_taken_cycle = 0;
+    park_watches = 0;
     core_reset_noc_cycles = 0;
     prev_noc_arvalid = 0;
     prev_noc_arready = 0;
@@ -2335,6 +2497,7 @@ module herse_top_tb;
       streams[id].next_frame = 0;
       streams[id].slot = -1;
       streams[id].results = 0;
+      streams[id].result_slot = -1;
       streams[id].base = state_base_of(id);
       streams[id].model_id = id;
       area_unchecked[id] = 0;
@@ -2356,6 +2519,7 @@ module herse_top_tb;
       "failed_resume": run_failed_resume();
       "park_resume": run_park_resume();
       "held_framing": run_held_framing();
+      "park_fill_sweep": run_park_fill_sweep();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         end_run();
