@@ -1649,6 +1649,83 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - 
      - 
      - `top_rtl_faults.rst`_
+   * - bench33-0
+     - herse_top
+     - bench (``--only lock,design,bench -j 3``) at e14b8e8, before the new run: 15 of 15 items pass, 131 s of run time
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
+   * - bench33-1
+     - herse_top
+     - bench with ``park_fill_sweep`` on the RTL of e14b8e8: 16 of 16 items pass, 217 s of run time, of which the new run 106 s (4,551,848 cycles)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
+   * - bench33-2
+     - herse_top (batch former of e5939a0)
+     - ``park_fill_sweep`` alone: BENCH FAIL in round 13 of 32, the fill read area 0 of stream 13 during its park spill
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
+   * - bench33-3
+     - herse_top (LANES 16 copy, batch former of e5939a0)
+     - ``park_fill_sweep`` alone: BENCH FAIL in round 13 of 32, as at 8 lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
+   * - bench33-4
+     - herse_top (LANES 16 copy)
+     - ``park_fill_sweep`` alone on the RTL of e14b8e8: BENCH PASS, 4,550,951 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
+   * - bench33-5
+     - herse_top
+     - ``park_fill_sweep`` with six temporary changes of expectation on the RTL of e14b8e8: each new check fails once
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
+   * - bench33-6
+     - herse_top
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 3`` at 56d1c41, beside another job: SIGNOFF PARTIAL with 4 passed; bench 16 of 16 in 365 s, coverage 97.6% of lines and 96.6% of branches in 411 s, mutants 29 of 30 and 20 of 20 (survivor 30 as before) in 2,184 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

@@ -237,3 +237,167 @@ Not checked
   200 cycles before a status packet.
 - The bench takes 217 s of run time inside signoff (bench-checks-1), over the
   40 s that keeps gate-level and mutant runs short.
+
+Fill ahead of a park spill
+--------------------------
+
+A host sees a parked stream's final result packet in step 1 of the boundary, and
+the park spill is outstanding from the start of that step (Herse-LSTM
+interface, Spill and fill). A resume from the same state base that the host
+sends after the packet must therefore fill only after the spill's last write
+response. On the batch former of e5939a0 the fill could read the area while the
+park spill had not started or was still writing. The fill's look counts the
+parks of a boundary through ``park_due``, which was ``park_todo`` alone. In the
+cycle in which ``park_valid`` presents a park, its bit has already left
+``park_todo`` and the state mover takes the job only at the next edge. A look
+that passes the parked slot in exactly that cycle, one pass after it last saw
+the park, finds no spill and starts the fill. The mend of e14b8e8 also counts
+the slot that ``park_valid`` presents.
+
+The window is one cycle of the look's 32, and every boundary follows a
+timestep of at least 64 tile loads (about 134,000 cycles), so a run that meets
+the fault by chance is long and unreliable. The run ``park_fill_sweep`` places
+the boundary instead. In round k (0 to 31), stream k parks into area 0 of its
+own base beside a plain stream 64 + k. As soon as the result packet of stream
+k has been taken, stream 128 + k resumes from that area with checkpoints on,
+and the first frames of the next round follow. The bench lowers ``tready`` at
+the end of the boundary's second to last result packet. It takes the last
+packet's header on the first cycle, at least 128 cycles after the resume's
+frame was taken, whose number modulo 32 equals k plus the parked stream's slot.
+By then the resume is waiting for its fill. The parks are requested after the
+last result packet has left, so over the 32 rounds the request falls in every
+phase of the look. Card memory answers reads in 2 to 4 NoC cycles and writes
+in 1 to 4, and ``frame_wait`` is 300.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where
+   * - no read of a state base from the header of a parked stream's final
+       result packet until the response to its park spill's completion word
+       (or an error response on a write to the base)
+     - memory model, in every run
+   * - the resumed stream gives the model's result for frame 1 of stream k,
+       and no status packet reports a slot error
+     - result and status checks
+   * - the park spill writes count 1 to area 0, and the resumed stream's
+       checkpoint writes count 2 to area 1, both equal to the model
+     - completion word and area checks
+   * - the watch is set when the parked stream's result has been taken, a
+       packet is held in every round, and the held packet is taken exactly in
+       its release cycle
+     - the run
+
+bench33-2 to bench33-4 ran ``park_fill_sweep`` alone, built with the bench
+check's command line (``build.log.cmd`` of bench33-0) on a copy of the RTL in
+the build folder. For the old RTL the copy took the batch former of e5939a0,
+the only file that differs. For 16 lanes the package was edited as ``make
+bench-top-lanes16`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - lanes
+     - result
+   * - bench33-0
+     - e14b8e8, bench without the new run
+     - 8
+     - bench 15 of 15 items in 85 s, 131 s of run time
+   * - bench33-1
+     - e14b8e8
+     - 8
+     - bench 16 of 16 items in 178 s, 217 s of run time, ``park_fill_sweep``
+       4,551,848 cycles in 106 s
+   * - bench33-2
+     - batch former of e5939a0
+     - 8
+     - BENCH FAIL in round 13, the other 31 rounds clean
+   * - bench33-3
+     - batch former of e5939a0
+     - 16
+     - BENCH FAIL in round 13, the other 31 rounds clean
+   * - bench33-4
+     - e14b8e8
+     - 16
+     - BENCH PASS, 4,550,951 cycles in 100 s
+
+In bench33-2 the resume read area 0 of stream 13 after two writes of the park
+spill had been answered and before the next was issued::
+
+    NOTE 1704866860 ps (core cycle 1875540): round 13: stream 13 in slot 4, last result packet of the boundary released at cycle 1875697
+    BENCH ERROR 1705241333 ps axi memory: fill read of 030000d000 before the park spill of its state base ended (2 of its writes answered)
+    BENCH ERROR 1827176446 ps (core cycle 2010094): status packet 15 reports an error of slot 0 with no cause
+    BENCH ERROR 4755195433 ps (core cycle 5231237): no result for stream 141 frame 1
+
+No write was outstanding at that read, so the older check of the memory model
+(a fill read while a write to the base is outstanding) stayed silent. The fill
+found no valid completion word, and the status packet and the missing result
+show it as well. In bench33-3 the read came while the first state beat was
+outstanding, and both memory checks fired::
+
+    BENCH ERROR 1704300083 ps axi memory: fill read of 030000d000 while a spill to the same stream state is outstanding
+    BENCH ERROR 1704300083 ps axi memory: fill read of 030000d000 before the park spill of its state base ended (1 of its writes answered)
+
+The new checks of the run were seen to fail once each in bench33-5, on e14b8e8
+at 8 lanes, with a temporary change to the bench's expectation alone. The
+changes were then taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - expectation changed to
+     - failure
+   * - watch set
+     - the base of stream k + 1
+     - ``round 0: the park spill of stream 0 had ended when its result packet
+       was taken``
+   * - packet held
+     - hold behind the third to last packet
+     - ``round 0: the result of stream 0 was the last of its boundary, so
+       nothing was held``
+   * - held packet taken
+     - release 5,000 cycles later
+     - ``round 0: the held result packet was not taken after its release``
+   * - release cycle
+     - one cycle later
+     - ``round 0: the held result packet was taken at cycle 134144, not at
+       134145``
+   * - counts
+     - count 3 for both completion words
+     - ``stream 0 never completed its checkpoint with count 3`` and ``timed
+       out waiting for the checkpoint of stream 0 with count 3``
+   * - resumed result
+     - the model vectors of stream k + 1
+     - ``h of stream 128 frame 1 differs from the model from unit 0 (got -7,
+       expected -9)``, and the area with count 2 differs in beat 0
+
+The run costs 4.55 million cycles and doubles the wall time of the bench check
+(85 s in bench33-0, 178 s in bench33-1).
+In bench33-6 (``signoff run --only lock,design,bench,coverage,mutants -j 3`` at
+56d1c41, beside another long job) coverage stayed at 97.6% of lines and 96.6%
+of branches and mutants at 29 of 30 and 20 of 20, with survivor 30 as before.
+The bench check took 365 s, coverage 411 s and mutants 2,184 s, against 190 s,
+212 s and 1,403 s in ci-rehearsal-8 under another load. Two mutants (21 and
+30) ran ``park_fill_sweep`` to its end, at 177 s and 190 s. A sweep of all 32
+phases needs 32 boundaries, and we found no boundary shorter than a timestep
+of tile loads. Half the rounds would halve the time and leave half the phases
+out. Round 13 would still run, but that is a property of this RTL's timing,
+not of the run.
+
+Not checked:
+
+- The sweep places the end of the held packet, not the park request itself.
+  It reaches every phase only while the delay from that packet to the request
+  is the same in every round. The old RTL failed in exactly one round at each
+  lane count, which fits a fixed delay.
+- Each boundary parks one stream and has one fill waiting. Two parks in one
+  boundary, and resumes behind checkpoints, are not swept.
+- The watch starts at the header of the final result packet, since the bench
+  cannot see a boundary begin. A read of the base earlier in the boundary is
+  not caught by this check.
+- Only the memory timing above and seed 1 were run, and of the other runs
+  only those at 8 lanes (bench33-1). No gate-level run was made.
