@@ -266,7 +266,7 @@ packet's header on the first cycle, at least 128 cycles after the resume's
 frame was taken, whose number modulo 32 equals k plus the parked stream's slot.
 By then the resume is waiting for its fill. The parks are requested after the
 last result packet has left, so over the 32 rounds the request falls in every
-phase of the look. Card memory answers reads in 2 to 4 NoC cycles and writes
+phase of the look. The memory answers reads in 2 to 4 NoC cycles and writes
 in 1 to 4, and ``frame_wait`` is 300.
 
 .. list-table::
