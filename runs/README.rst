@@ -1717,7 +1717,7 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - `top_rtl_faults.rst`_
    * - bench33-6
      - herse_top
-     - ``signoff run --only lock,design,bench,coverage,mutants -j 3`` at 56d1c41, beside another job: SIGNOFF PARTIAL with 4 passed; bench 16 of 16 in 365 s, coverage 97.6% of lines and 96.6% of branches in 411 s, mutants 29 of 30 and 20 of 20 (survivor 30 as before) in 2,184 s
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 3`` at 53e821f, beside another job: SIGNOFF PARTIAL with 4 passed; bench 16 of 16 in 365 s, coverage 97.6% of lines and 96.6% of branches in 411 s, mutants 29 of 30 and 20 of 20 (survivor 30 as before) in 2,184 s
      -
      -
      -
@@ -1726,6 +1726,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      -
      -
      - `top_rtl_faults.rst`_
+   * - ci-rehearsal-9
+     - both levels
+     - ``.ci/run`` on a fresh clone of f27b5d2 with an empty HOME, at nice 19 beside the top's clock-tree and global-route stages at twelve threads: passed in 1,834 s; top bench 16 of 16 items, mutants 29 of 30 and 20 of 20 in 1,832 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci_time.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

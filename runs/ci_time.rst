@@ -201,3 +201,15 @@ took 190 s for the bench (15 of 15 items), 212 s for coverage (97.6% of lines,
 96.6% of branches) and 1,403 s for mutants (29 of 30 and 20 of 20). The load
 beside it was heavier than for ci-rehearsal-7, so the two times do not compare,
 and CI was not timed alone.
+
+With the park sweep
+-------------------
+
+ci-rehearsal-9 ran ``.ci/run`` the same way on a fresh clone of f27b5d2,
+which adds ``park_fill_sweep`` to the top bench, at nice 19 beside the top's
+clock-tree and global-route stages at twelve threads. It passed in 1,834 s
+(``ci: make ci passed in 1834 s``). Its top run took 247 s for the bench (16
+of 16 items, 259 s of run time), 308 s for coverage and 1,832 s for mutants
+(29 of 30 and 20 of 20, survivor 30 as before). The mutant check is most of
+CI's time, and the new run is one of the longest that each surviving mutant
+runs to its end.

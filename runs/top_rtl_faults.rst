@@ -378,7 +378,7 @@ changes were then taken out again.
 The run costs 4.55 million cycles and doubles the wall time of the bench check
 (85 s in bench33-0, 178 s in bench33-1).
 In bench33-6 (``signoff run --only lock,design,bench,coverage,mutants -j 3`` at
-56d1c41, beside another long job) coverage stayed at 97.6% of lines and 96.6%
+53e821f, beside another long job) coverage stayed at 97.6% of lines and 96.6%
 of branches and mutants at 29 of 30 and 20 of 20, with survivor 30 as before.
 The bench check took 365 s, coverage 411 s and mutants 2,184 s, against 190 s,
 212 s and 1,403 s in ci-rehearsal-8 under another load. Two mutants (21 and
