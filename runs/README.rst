@@ -1737,6 +1737,17 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      -
      -
      - `ci_time.rst`_
+   * - lanes16-bench-4
+     - herse_top (LANES 16 copy)
+     - ``make bench-top-lanes16 NUM_CORES=3`` at b94f863 (RTL of e14b8e8): 15 of 16 items pass, ``park_fill_sweep`` among them; the workload fails its throughput check alone (530,411 cycles), as in bench-checks-2
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_rtl_faults.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 

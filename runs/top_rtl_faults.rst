@@ -399,5 +399,10 @@ Not checked:
 - The watch starts at the header of the final result packet, since the bench
   cannot see a boundary begin. A read of the base earlier in the boundary is
   not caught by this check.
-- Only the memory timing above and seed 1 were run, and of the other runs
-  only those at 8 lanes (bench33-1). No gate-level run was made.
+- Only the memory timing above and seed 1 were run. No gate-level run was
+  made.
+
+lanes16-bench-4 (``make bench-top-lanes16 NUM_CORES=3`` at b94f863, RTL of
+e14b8e8) then ran the whole bench at 16 lanes. 15 of 16 items pass,
+``park_fill_sweep`` among them, and the workload fails only its throughput
+check (530,411 cycles), as in bench-checks-2.
