@@ -1748,11 +1748,78 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      -
      -
      - `top_rtl_faults.rst`_
+   * - clean-4 slice
+     - herse_slice
+     - ``make views-slice NUM_CORES=6`` at e5939a0 in an empty build folder (53 min), then ``make signoff-slice NUM_CORES=3`` at e14b8e8: SIGNOFF PASS, 29 checks, ``record`` 18 of 18 equal to slice-signoff-5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_route16.rst`_
+   * - top-route-16 place
+     - herse_top
+     - synthesis (47,343 cells, ``make synth-top NUM_CORES=3``) and placement (14.3 min) of the RTL of e14b8e8, ``make views-top NUM_CORES=12``
+     - +4.2
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - `top_route16.rst`_
+   * - top-route-16 cts-a
+     - herse_top
+     - clock tree at e14b8e8: stopped after 9.7 min in the clock balance, which gave a sinkless tree cell a thousand pads a round
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_route16.rst`_
+   * - top-route-16 cts
+     - herse_top
+     - clock tree at 797a698 (20.1 min): 538 balance pads, 2,724 hold buffers; after the stage's repair, hold the worst of both corners
+     - -6.7
+     -
+     - -13.1
+     -
+     -
+     - 64,471
+     -
+     - `top_route16.rst`_
+   * - top-route-16 grt
+     - herse_top
+     - global route (37.6 min): no overflow after 15 extra passes, 1,539,235 um; after the stage's slew and hold repair
+     - -12.8
+     - -180.0
+     - +20.0
+     - 0
+     -
+     -
+     -
+     - `top_route16.rst`_
+   * - top-route-16 route
+     - herse_top
+     - detailed route at twelve threads: 20,619 violations after the first pass, 507 after the fourth, 462 after the eleventh, nearly all on M6 at x = 320 to 380 um, y = 160 to 180 um; still running at this record
+     -
+     -
+     -
+     -
+     - 462
+     -
+     -
+     - `top_route16.rst`_
 
 The area column counts cells and SRAMs; the core area is in parentheses.
 
 .. _top_rtl_faults.rst: top_rtl_faults.rst
 .. _top_route15.rst: top_route15.rst
+.. _top_route16.rst: top_route16.rst
 .. _slice_placement_lanes8.rst: slice_placement_lanes8.rst
 .. _slice_placement_repair.rst: slice_placement_repair.rst
 .. _slice_first_synthesis.rst: slice_first_synthesis.rst

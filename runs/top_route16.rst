@@ -101,3 +101,31 @@ The route then ended without overflow::
 
 Setup after the hook, -12.8 ps with -180.0 ps of TNS, is near clean-3's
 -11.9 ps, with more than three times its TNS (-52.5 ps).
+
+Detailed route
+--------------
+
+The detailed route started at 19:24 at twelve threads. Its first passes
+came down as in clean-3, but from the fourth pass on about 490 violations
+stayed::
+
+    pass        0       1      2     3     4     5     6     7     8     9    10
+    violations  20,619  2,602  1,496 507   495   493   487   486   486   486   462
+    minutes     23.7    32.7   15.1  10.8  6.2   5.6   5.4   5.2   7.5   10.5  13.9
+
+clean-3 had 31 violations after its fourth pass and none after its seventh.
+After the sixth pass all but 35 of the 493 violations lay in one box of the
+spine centre, x = 320 to 380 um and y = 160 to 180 um, and 392 of them on M6
+(191 shorts, 127 spacing, 63 end-of-line keep-out). Most name nets of the
+state mover's slot table (``u_tile_fetch/u_mover/g_table[*]``), its gated
+clocks among them, beside activation-column nets::
+
+    Viol/Layer          M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing        9      0      9      0    127      0      1
+    Short                9      0      3      0    191      0      0
+    eolKeepOut           0      0      9      0     63      0      0
+
+The global route had put M6 in a box around that spot at 90% of its
+capacity (3,354 of 6,405 gcells full), against 76% over the die, read from
+the gcell grid of the global-route database by the same script. The box holds
+the centre of the spine, where the slot table sits beside the clock hub.

@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last layout.** Five faults of the top's RTL at the feature stream, the end of a slot and the fill's look were mended in 19d5d4d, and each has a bench run that fails on the RTL before it and passes on the mend (`runs/top_rtl_faults.rst`). The top is therefore being laid out again in clean-3, which started as `make signoff NUM_CORES=12` at 9dd32e9 in a build folder that started empty. Its slice came out in SIGNOFF PASS (28 checks, every recorded figure equal to slice-signoff-5). The top was placed and its clock tree built, but its global route ended with one M4 edge in the spine over capacity, so M4 to M7 now get 0.10 of derating in place of 0.15 (68b46a3) and the top runs again from the clock tree (`runs/top_route15.rst`). The second global route has no overflow (setup -11.9 ps and hold +20.0 ps at SS after its repair). The detailed route ended with no violation (1,390,505 um), and the post-route stage with setup +3.2 ps and hold +5.3 ps on its own extraction. The mend was in its detailed route at this commit; the final stage, the views, the top's sign-off run and the own scripts on the new top have not run. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` now passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last finished layout.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). The top is therefore being laid out again, in clean-4 (`runs/top_route16.rst`). clean-3, the layout of 19d5d4d, was lost with its machine before its mend ended, and it did not contain the mend of e14b8e8. clean-4 started from an empty build folder on a new machine. Its slice came out in SIGNOFF PASS (29 checks, every recorded figure equal to slice-signoff-5). The top was placed, its clock tree built after a fix to the clock balance (797a698), and its global route ended with no overflow (setup -12.8 ps at SS after its repair). Its detailed route came down to about 490 violations after four passes and stayed near there, nearly all on M6 in one spot of the spine centre, where the global route had filled M6 to 90%. It was in its eleventh pass, at 462, when this commit was made. The post-route stage, the mend, the views, the top's sign-off run and the own scripts have not run on the mended top. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Each figure comes from the run named in the last column. The run records are in 
 |---|---|---|---|
 | full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,691 cycles at 8 lanes (limit 1,059,062). A build with 16 lanes misses: 530,411 cycles in its first full-batch timestep, 880 over, and 529,478 in its second. The bench's `timestep_cycles_at_16_lanes` (527,345) is the 8-lane figure scaled, not a measurement | bench test=workload in top-signoff-14; lanes16-workload-1 (`runs/lanes16_throughput.rst`) |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-signoff-5 on slice-route-5, flow of f45d5d5 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; rebuilt from empty in clean-4, SIGNOFF PASS again with every recorded figure equal | slice-signoff-5 on slice-route-5, flow of f45d5d5; clean-4 slice at e14b8e8 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the same database; SIGNOFF OPEN in clean-2, where only the RTL comparison failed, on its `tool:` row | top-signoff-14b on top-route-14, fd0e7df; clean-2 |
 | release 1.0 | `signoff run --release` at both levels, nothing open | slice SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on the RTL comparison alone beside another run (release-top-1), SIGNOFF PASS with 30 checks alone (release-top-2) | release-slice-1, release-top-1, release-top-2 at 6537667 |
 | clean rebuild | one `make signoff` from an empty build folder | ran to its end in 235.6 min: slice SIGNOFF PASS, top SIGNOFF OPEN on the RTL comparison's `tool:` row, flat timing FAIL; the top's final database equals top-route-14's byte for byte | clean-2 at 6537667 |
@@ -35,9 +35,9 @@ Each figure comes from the run named in the last column. The run records are in 
 | static IR at 1.25 times virus power | at most 3% per rail | 1.01% VDD, 0.93% VSS, flat across the levels, with measured power at both levels; no hot spot by the specification's line (maps in `doc/ir.rst`) | flat-ir-18 on top-route-14 and slice-route-5, fd0e7df |
 | power and static IR of the top in signoff | IR at most 1.9% per rail at the workload's power (the top's share of the IR budget) | 279.5 mW on the workload window at TT, 1.61% VDD (11.2 mV), 1.17% VSS | top-signoff-14 |
 | DRC and LVS | clean | slice: 0 markers, LVS passes; top: DRC passes on 448 of 2,240 windows drawn, LVS passes | slice-signoff-5, top-signoff-14 |
-| bench | every run passes | the top's 11 runs pass on the RTL of 19d5d4d (rtl27-bench2, and bench-checks-1 with the added checks), and the slice's 3 runs; the gate-level runs of the top passed on top-route-14, before the mend | rtl27-bench2 at 9dd32e9, bench-checks-1 at 6b9581e, slice-signoff-5, top-signoff-14 |
-| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.6% and 96.6% on the mended RTL with the five new runs, the same with their added checks | slice-mutants-1; ci-rehearsal-8 at 9dd32e9; rtl-checks-1 at f067de2 |
-| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17; ci-rehearsal-8 at 9dd32e9; rtl-checks-1 at f067de2 |
+| bench | every run passes | the top's 12 runs pass on the RTL of e14b8e8 (16 of 16 items), and the slice's 3 runs; the gate-level runs of the top passed on top-route-14, before the mends | bench33-1 and ci-rehearsal-9 at f27b5d2, slice-signoff-5 and clean-4's slice sign-off |
+| coverage | 90% of lines and branches | slice 98.7% and 98.0%; top 97.6% and 96.6% on the RTL of e14b8e8 with the six fault runs | slice-mutants-1; bench33-6 at 53e821f |
+| mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20, with three survivors in all, each explained from the design | slice-mutants-17; bench33-6 at 53e821f, ci-rehearsal-9 at f27b5d2 |
 | scan shift through every chain | every chain shifts | slice 2 chains of 1,496 flops; top 17 chains of 1,433 to 2,088 flops, 34,831 of 34,853 flops on chains (the rest in reset synchronizers) | scan-shift-18 on top-route-14 |
 | BIST on the final netlists | every SRAM passes in simulation on the final netlist | 36 of 36 pass in one gate-level run of the top's and the eight slices' final netlists; a planted fault drops exactly its own pass bit | bist-gate-3 on the netlists of top-route-14 and slice-route-5 |
 | control outputs after reset | none unknown (four-state) | none unknown at either level | check-four-state on fd0e7df |
@@ -67,7 +67,7 @@ The project needs these tools on the machine:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, the vector check, both benches with coverage and mutants, the slice through placement with the flow gate, the floorplan check, and `signoff run --early` at both levels. Its parts run side by side, the top's signoff run on all but two of `NUM_CORES`. It took 1,603 s on 8 cores from a fresh clone of 9dd32e9 with an empty HOME, beside a layout run at twelve threads (ci-rehearsal-8, `runs/ci_time.rst`), and 582 s alone before the top's coverage and five bench runs were added (ci-rehearsal-7). |
+| `make ci` | the test command that `.ci/run` calls: model tests, the vector check, both benches with coverage and mutants, the slice through placement with the flow gate, the floorplan check, and `signoff run --early` at both levels. Its parts run side by side, the top's signoff run on all but two of `NUM_CORES`. It took 1,834 s on 8 cores from a fresh clone of f27b5d2 with an empty HOME, at nice 19 beside a layout run at twelve threads (ci-rehearsal-9, `runs/ci_time.rst`), 1,603 s before the park sweep was added (ci-rehearsal-8), and 582 s alone before the top's coverage and fault runs were added (ci-rehearsal-7). |
 | `make place-slice`, `make place-top` | each level through detailed placement |
 | `make signoff-slice`, `make signoff-top` | a level's clock tree, routing, post-route repair (at the top also its mend stage), GDS and hand-off views (`build/flow/LEVEL/views/`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, the flow's final SDC and each mode's SDC; Herse-LSTM integration, Hand-off views), then its full `signoff run` |
 | `make check-scan-shift`, `check-four-state`, `check-vt-share`, `check-utilization`, `check-clock-tree`, `check-flat-timing`, `check-flat-ir` | the project's own sign-off scripts, each with a record in `runs/` |
@@ -84,7 +84,8 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: top-route-13 (`make views-top` at 12 threads from the files of 927d332, RTL as last changed in ca736e0, synthesis and placement of top-route-12 from 963f82f) with its mend, final and views stages run again by `make views-top` at 8 threads from fd0e7df. The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). clean-2 rebuilt both from an empty build folder at 6537667 to the same databases, and its sign-off runs and own scripts gave the same figures (`runs/release.rst`).
 
-- The mended top RTL of 19d5d4d has no finished layout yet. clean-3 passed the slice and built the top's placement and clock tree (setup +34.9 ps at SS after the tree); its first global route overflowed on one M4 edge, and the second, at 68b46a3, has none. The detailed route and the post-route stage have ended (setup +3.2 ps, hold +5.3 ps on the stage's extraction), and the mend, the final stage and the views remain (`runs/top_route15.rst`). The mend left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts them is not known yet. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- The mended top RTL (19d5d4d and e14b8e8) has no finished layout. clean-4 (`runs/top_route16.rst`) passed the slice and built the top through its global route. Its detailed route stalls near 490 violations on M6 in the spine centre, by the state mover's slot table, where clean-3's route of the RTL of 19d5d4d had ended clean. If it does not converge, the global route runs again with less M6 capacity in that spot, and the stages after it follow. The layout of clean-3 was lost with its machine before its mend ended. Its mend had left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts such registers is not known. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- From an empty build folder the whole flow takes about eight hours or more. In clean-4 the slice took 53 minutes and its sign-off about 30, and the top's stages up to the detailed route about 82 minutes, but the top's detailed route, post-route stage and mend took 133.5, 119 and over 60 minutes in clean-3. Every result is rebuilt from committed files by `make`, and the stages are stamped by their inputs' content, so a build folder that survives resumes at the first stage whose inputs changed.
 - A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
 - The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked). The interface does not say when a status packet takes its free-slot count, so the bench holds a count within 200 cycles of a slot change only to a range, and four status packets of `traffic` and `queue` skip the field.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
@@ -96,7 +97,7 @@ The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: to
 - The top's tree is balanced on placement estimates. On top-route-13 the estimate put the latest sink at 671.4 ps and the extraction at 581.8 ps, mostly because the slice branch came out 60 to 90 ps faster routed (`runs/top_route13.rst`).
 - The slice's clock gates do not sit at one depth (83.3 to 197.2 ps at SS): moving the shallow gates down to the BIST gate's depth would put their enables 40 ps tighter. The slice keeps its own copy of the balance script until its tree is built again with `flow/common/clock_balance.tcl`, which the top uses.
 - The scan enable's multicycle in func rests on the integration rule for its changes (Herse-LSTM integration, Scan and modes). The top bench asserts that it stays low in functional runs and the scan shift bench asserts the rule on every change, but no bench runs a capture cycle, and the tester's part is the integrator's.
-- The top bench's runs take 217 s inside signoff with the five new runs and their added checks (bench-checks-1; 183 s in rtl27-bench2, 58 s in top-signoff-14), over the 40 s that keeps gate-level and mutant runs short (`runs/bench_time.rst`).
+- The top bench's runs take 259 s inside signoff with the six fault runs (ci-rehearsal-9; 217 s in bench-checks-1, 58 s in top-signoff-14), over the 40 s that keeps gate-level and mutant runs short (`runs/bench_time.rst`). `park_fill_sweep` alone takes about 106 s, since it needs 32 boundaries to place a park request in every cycle of the fill's look, and each boundary follows a timestep of tile loads.
 - Three mutant survivors remain (two at the slice, one at the top), and `doc/verification.rst` gives the reason from the design for each.
 - The slice's routed skew at SS (36.9 ps) leaves 3.1 ps of its 40 ps share, and its setup margin is +2.1 ps.
 - Each detailed route of the mend reads every routing window, about 13 minutes a pass on the top however few nets it routes, so the mend took 65.4 minutes on top-route-14.
