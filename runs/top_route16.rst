@@ -129,3 +129,12 @@ The global route had put M6 in a box around that spot at 90% of its
 capacity (3,354 of 6,405 gcells full), against 76% over the die, read from
 the gcell grid of the global-route database by the same script. The box holds
 the centre of the spine, where the slot table sits beside the clock hub.
+
+.. image:: top_route16.png
+
+The picture shows clean-4's top after the clock tree (``scripts/layout_png.py
+--scale 2`` on its database), with the eight slices in two rows and the four
+activation SRAMs in the spine. The violations lie over the third SRAM from
+the west (x = 327 to 360 um) and just east of it, where the state mover's
+logic sits on both sides of the SRAM. The SRAM takes the lower layers, so
+the horizontal wires across it all run on M6.
