@@ -1805,12 +1805,12 @@ stage's database. Overflow and DRC count wait for global and detailed routing.
      - `top_route16.rst`_
    * - top-route-16 route
      - herse_top
-     - detailed route at twelve threads: 20,619 violations after the first pass, 507 after the fourth, 462 after the eleventh, nearly all on M6 at x = 320 to 380 um, y = 160 to 180 um; still running at this record
+     - detailed route at twelve threads: 20,619 violations after the first pass, 507 after the fourth, about 490 for six passes, then 178 after the nineteenth, nearly all on M6 at x = 320 to 380 um, y = 160 to 180 um; still running at this record
      -
      -
      -
      -
-     - 462
+     - 178
      -
      -
      - `top_route16.rst`_

@@ -125,6 +125,10 @@ clocks among them, beside activation-column nets::
     Short                9      0      3      0    191      0      0
     eolKeepOut           0      0      9      0     63      0      0
 
+Later passes then came down slowly: 417, 384, 358, 266, 242, 211, 391 and
+178 after passes 11 to 18. The route was still running when this record was
+written, and it stops with the session.
+
 The global route had put M6 in a box around that spot at 90% of its
 capacity (3,354 of 6,405 gcells full), against 76% over the die, read from
 the gcell grid of the global-route database by the same script. The box holds
@@ -138,3 +142,12 @@ activation SRAMs in the spine. The violations lie over the third SRAM from
 the west (x = 327 to 360 um) and just east of it, where the state mover's
 logic sits on both sides of the SRAM. The SRAM takes the lower layers, so
 the horizontal wires across it all run on M6.
+
+A global route with less capacity in a box around the spot (0.35 more on M6
+and 0.25 more on M4, x = 310 to 390 um and y = 145 to 190 um) was started
+from the clock-tree database outside the build, to judge the fix at global
+route. It had not removed its overflow after 30 extra passes, took the
+non-default rule off a gated clock of the slot table (GRT-0273), and began
+another 30 passes, which had not ended either when this record was written.
+So derating that box this much is too much, and the change was not put into
+the flow.
