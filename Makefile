@@ -138,7 +138,7 @@ floorplan-top: synth-top views-slice
 
 place-top: floorplan-top
 	$(stage) --name top-place --stamp $(TOP)/place.stamp --after $(TOP)/floorplan_sdc.stamp \
-	  --inputs flow/herse_top/place.mk flow/common/scan_stitch.tcl flow/common/scan.tcl flow/herse_top/place_repair.tcl flow/common/place_repair.tcl flow/common/post_place.tcl \
+	  --inputs flow/herse_top/place.mk flow/herse_top/place_fence.tcl flow/herse_top/place_unfence.tcl flow/common/scan_stitch.tcl flow/common/scan.tcl flow/herse_top/place_repair.tcl flow/common/place_repair.tcl flow/common/post_place.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb --log $(TOP)/place.log \
 	  -- $(call orfs,herse_top,do-place)
 	$(call gate,herse_top,3_place,place)
