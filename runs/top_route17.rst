@@ -154,13 +154,34 @@ own settings of e14b8e8 (``flow/herse_top/route.mk`` and ``grt_pre.tcl``,
      - 1,539,235
      - 1,576,020
 
+The fence in the flow
+---------------------
+
+The fence went into the flow as two placement hooks,
+``flow/herse_top/place_fence.tcl`` ahead of the first global placement and
+``place_unfence.tcl`` ahead of detailed placement, with the box in
+``TOP_MOVER_FENCE`` (``flow/herse_top/place.mk``). The hook stops the flow if
+the box leaves the gap between the SRAMs and the slice rows. Given a box
+0.5 um too far west, it failed as it should::
+
+    [ERROR FLW-0960] place_fence: box 201.0 109.5 326.5 232.5 is not inside the gap 201.244 109.08 327.24 233.28
+
+``make place-top NUM_CORES=2`` at 77aa016 then placed the top in the build
+folder in 16.0 minutes. Its ``3_place.odb`` holds the same 68,447 instances
+as E2's, each at the same location with the same master, and no region. The
+clock tree, global route and detailed route of E2 above are therefore those
+of the flow's own placement. The placement gate passed, and the stage report
+reads setup +7.0 ps at SS (clean-4 +4.2 ps) and hold -11.0 ps at FF before the
+clock tree::
+
+    cells 52519 (flops 10918, scan 10896, clock gates 155, buffers 9294), physical 15915
+    corner slow: setup WNS 7.0 ps, TNS 0.0 ps, hold WNS 33.0 ps
+    GATE PASS: 3_place.odb, 12 macros, 68446 instances
+
 Not done
 --------
 
 The detailed route of E2 was still running when this record was written.
-The fence went into the flow (``flow/herse_top/place_fence.tcl`` and
-``place_unfence.tcl``, set in ``flow/herse_top/place.mk``) after these
-trials, and a ``make views-top`` with it has not run, so the build's own
-placement has not yet been compared with E2's. The post-route stage, the
-mend, the views, the top's sign-off run and the own scripts have not run on
-the mended top.
+The build's own clock tree and later stages have not run with the fence.
+The post-route stage, the mend, the views, the top's sign-off run and the
+own scripts have not run on the mended top.
