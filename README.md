@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last finished layout.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). The top is therefore being laid out again, in clean-4 (`runs/top_route16.rst`). clean-3, the layout of 19d5d4d, was lost with its machine before its mend ended, and it did not contain the mend of e14b8e8. clean-4 started from an empty build folder on a new machine. Its slice came out in SIGNOFF PASS (29 checks, every recorded figure equal to slice-signoff-5). The top was placed, its clock tree built after a fix to the clock balance (797a698), and its global route ended with no overflow (setup -12.8 ps at SS after its repair). Its detailed route came down to about 490 violations after four passes and stayed near there for six passes, nearly all on M6 over the third activation SRAM, where the global route had filled M6 to 90%. It then came down slowly, to 178 after its nineteenth pass, and was still running when this commit was made. The post-route stage, the mend, the views, the top's sign-off run and the own scripts have not run on the mended top. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last finished layout.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). The top is therefore being laid out again. clean-4 (`runs/top_route16.rst`) stalled in its detailed route on M6 over the third activation SRAM. clean-5 (`runs/top_route17.rst`), on another new machine, rebuilt the slice to SIGNOFF PASS again (29 checks, every recorded figure equal to slice-signoff-5) and traced the stall to the placement: about 1,880 nets span that SRAM, and the placer had split the state mover across it. Since 77aa016 the flow fences the state mover and the state-access unit between the second and third SRAM during global placement. With the fence, the clock tree needs 453 hold buffers instead of 2,724 and the global route ends without overflow after 12 extra passes instead of 15. That was run in a trial folder, whose placement the flow's own placement then matched cell for cell. The trial's detailed route was still running at this commit. The post-route stage, the mend, the views, the top's sign-off run and the own scripts have not run on the mended top. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Each figure comes from the run named in the last column. The run records are in 
 |---|---|---|---|
 | full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,691 cycles at 8 lanes (limit 1,059,062). A build with 16 lanes misses: 530,411 cycles in its first full-batch timestep, 880 over, and 529,478 in its second. The bench's `timestep_cycles_at_16_lanes` (527,345) is the 8-lane figure scaled, not a measurement | bench test=workload in top-signoff-14; lanes16-workload-1 (`runs/lanes16_throughput.rst`) |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; rebuilt from empty in clean-4, SIGNOFF PASS again with every recorded figure equal | slice-signoff-5 on slice-route-5, flow of f45d5d5; clean-4 slice at e14b8e8 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; rebuilt from empty in clean-4 and clean-5, SIGNOFF PASS again with every recorded figure equal | slice-signoff-5 on slice-route-5, flow of f45d5d5; clean-4 slice at e14b8e8, clean-5 slice at 754fd2b |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the same database; SIGNOFF OPEN in clean-2, where only the RTL comparison failed, on its `tool:` row | top-signoff-14b on top-route-14, fd0e7df; clean-2 |
 | release 1.0 | `signoff run --release` at both levels, nothing open | slice SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on the RTL comparison alone beside another run (release-top-1), SIGNOFF PASS with 30 checks alone (release-top-2) | release-slice-1, release-top-1, release-top-2 at 6537667 |
 | clean rebuild | one `make signoff` from an empty build folder | ran to its end in 235.6 min: slice SIGNOFF PASS, top SIGNOFF OPEN on the RTL comparison's `tool:` row, flat timing FAIL; the top's final database equals top-route-14's byte for byte | clean-2 at 6537667 |
@@ -84,8 +84,8 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: top-route-13 (`make views-top` at 12 threads from the files of 927d332, RTL as last changed in ca736e0, synthesis and placement of top-route-12 from 963f82f) with its mend, final and views stages run again by `make views-top` at 8 threads from fd0e7df. The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). clean-2 rebuilt both from an empty build folder at 6537667 to the same databases, and its sign-off runs and own scripts gave the same figures (`runs/release.rst`).
 
-- The mended top RTL (19d5d4d and e14b8e8) has no finished layout. clean-4 (`runs/top_route16.rst`) passed the slice and built the top through its global route. Its detailed route came down slowly from about 490 violations to 178 after nineteen passes, on M6 over the third activation SRAM where the state mover's slot-table nets cross it, where clean-3's route of the RTL of 19d5d4d had ended clean. A global route with much less M6 and M4 capacity over that spot did not remove its overflow, so that is not the fix as tried. The layout of clean-3 was lost with its machine before its mend ended. Its mend had left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts such registers is not known. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
-- From an empty build folder the whole flow takes about eight hours or more. In clean-4 the slice took 53 minutes and its sign-off about 30, and the top's stages up to the detailed route about 82 minutes, but the top's detailed route, post-route stage and mend took 133.5, 119 and over 60 minutes in clean-3. Every result is rebuilt from committed files by `make`, and the stages are stamped by their inputs' content, so a build folder that survives resumes at the first stage whose inputs changed.
+- The mended top RTL (19d5d4d and e14b8e8) has no finished layout. clean-4's detailed route stalled near 490 violations and then came down slowly to 178 after nineteen passes, on M6 over the third activation SRAM, which blocks M1 to M4. clean-5 found 1,876 placed nets spanning that SRAM, 311 of them from a state mover that the placer had split across it, and added the placement fence of 77aa016 (`runs/top_route17.rst`). The fence cut the full M6 gcells where clean-4 stalled from 280 to 88 in a trial global route, but it leaves about 1,840 nets across the SRAM, most of them from the activation columns and the state-access unit, so the spine cut stays near its capacity. Less M5 to M7 capacity (0.15) did not converge in the global route. The layout of clean-3 was lost with its machine before its mend ended. Its mend had left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts such registers is not known. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- From an empty build folder the whole flow takes about eight hours or more, longer than one working session on a fresh machine. In clean-5 the slice took 57 minutes and its sign-off 14 at three threads, and the top's synthesis, floorplan, placement, gate and clock tree 1.9, 1.8, 12.7, 5.0 and 18.6 minutes. The fenced trial's global route took 27.9 minutes. In clean-3 the top's detailed route, post-route stage and mend took 133.5, 119 and over 60 minutes, against 43.2, 44.1 and 65.4 on top-route-13 and -14, whose derating of M4 to M7 was 0.15. Every result is rebuilt from committed files by `make`, and the stages are stamped by their inputs' content, so a build folder that survives resumes at the first stage whose inputs changed.
 - A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
 - The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked). The interface does not say when a status packet takes its free-slot count, so the bench holds a count within 200 cycles of a slot change only to a range, and four status packets of `traffic` and `queue` skip the field.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
