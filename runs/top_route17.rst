@@ -153,6 +153,38 @@ own settings of e14b8e8 (``flow/herse_top/route.mk`` and ``grt_pre.tcl``,
    * - global-route wire (um)
      - 1,539,235
      - 1,576,020
+   * - setup / TNS / hold after the global-route hook (ps)
+     - -12.8 / -180.0 / +20.0
+     - -13.2 / -20.2 / +20.0
+   * - global-route stage (min)
+     - 37.6
+     - 27.9
+   * - detailed-route violations after passes 1 to 4
+     - 20,619, 2,602, 1,496, 507
+     - 20,057, 2,069, 1,043, 32
+   * - detailed route
+     - 178 violations after 19 passes, still running
+     - none after 7 passes, 54.2 min at 14 threads
+
+The detailed route of E2 ended clean, with 1,445,507 um of wire and 733,541
+vias and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1445507 um.
+    Total number of vias = 733541.
+    Elapsed time: 54:12.06[h:]min:sec. CPU time: user 33389.01 sys 1812.12 (1082%). Peak memory: 25655612KB.
+
+clean-3, with the mover on one side, had routed clean after 7 passes in
+133.5 minutes at 12 threads, beside other runs.
+
+.. image:: top_route17.png
+
+The picture shows E2 after the clock tree (``scripts/layout_png.py --scale
+2``). The tile fetch, with the state mover (blue), now sits between the
+second and third SRAM. The state-access unit is drawn grey among the other
+cells, and the activation columns and broadcast logic (orange) stay east of
+the third SRAM.
 
 The fence in the flow
 ---------------------
@@ -181,7 +213,9 @@ clock tree::
 Not done
 --------
 
-The detailed route of E2 was still running when this record was written.
-The build's own clock tree and later stages have not run with the fence.
-The post-route stage, the mend, the views, the top's sign-off run and the
-own scripts have not run on the mended top.
+E2's post-route stage, mend and later stages were not run, since they
+would not end inside the session. The build's own clock tree and later
+stages have not run with the fence, though its placement is E2's. The
+post-route stage, the mend, the views, the top's sign-off run and the own
+scripts have therefore not run on the mended top, and its timing after
+extraction is not known.
