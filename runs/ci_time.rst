@@ -213,3 +213,16 @@ of 16 items, 259 s of run time), 308 s for coverage and 1,832 s for mutants
 (29 of 30 and 20 of 20, survivor 30 as before). The mutant check is most of
 CI's time, and the new run is one of the longest that each surviving mutant
 runs to its end.
+
+With the placement fence
+------------------------
+
+ci-rehearsal-10 ran ``.ci/run`` the same way on a fresh clone of f53286a,
+which adds the top's placement fence (not run by CI), at nice 19 beside the
+slice's layout stages at six threads on a new machine. It passed in 1,660 s
+(``ci: make ci passed in 1660 s``). Its top run took 199 s for the bench (16
+of 16 items, 245 s of run time), 279 s for coverage and 1,658 s for mutants
+(29 of 30 and 20 of 20, survivor 30 as before). The top's early run reported
+its ``exceptions`` check OPEN, as in every CI run since the chains are
+stitched at placement: 5 of 38 exceptions match no path in the synthesized
+netlist.

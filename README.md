@@ -67,7 +67,7 @@ The project needs these tools on the machine:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model tests, the vector check, both benches with coverage and mutants, the slice through placement with the flow gate, the floorplan check, and `signoff run --early` at both levels. Its parts run side by side, the top's signoff run on all but two of `NUM_CORES`. It took 1,834 s on 8 cores from a fresh clone of f27b5d2 with an empty HOME, at nice 19 beside a layout run at twelve threads (ci-rehearsal-9, `runs/ci_time.rst`), 1,603 s before the park sweep was added (ci-rehearsal-8), and 582 s alone before the top's coverage and fault runs were added (ci-rehearsal-7). |
+| `make ci` | the test command that `.ci/run` calls: model tests, the vector check, both benches with coverage and mutants, the slice through placement with the flow gate, the floorplan check, and `signoff run --early` at both levels. Its parts run side by side, the top's signoff run on all but two of `NUM_CORES`. It took 1,660 s on 8 cores from a fresh clone of f53286a with an empty HOME, at nice 19 beside the slice's layout stages at six threads (ci-rehearsal-10, `runs/ci_time.rst`), and 1,834 s at f27b5d2 beside a layout run at twelve threads (ci-rehearsal-9). |
 | `make place-slice`, `make place-top` | each level through detailed placement |
 | `make signoff-slice`, `make signoff-top` | a level's clock tree, routing, post-route repair (at the top also its mend stage), GDS and hand-off views (`build/flow/LEVEL/views/`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, the flow's final SDC and each mode's SDC; Herse-LSTM integration, Hand-off views), then its full `signoff run` |
 | `make check-scan-shift`, `check-four-state`, `check-vt-share`, `check-utilization`, `check-clock-tree`, `check-flat-timing`, `check-flat-ir` | the project's own sign-off scripts, each with a record in `runs/` |
