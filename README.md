@@ -104,4 +104,4 @@ The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: to
 
 ## RTL freeze
 
-The RTL of both levels was frozen as last changed in ca736e0. From there on, a change to `rtl/` names in its commit the reason that calls for it: a report of a run, a finding of the design review, or a failing test. The slice's RTL is unchanged since. The top's RTL changed once, in 19d5d4d, for five faults at its ports, each with a failing bench run (`runs/top_rtl_faults.rst`). The freeze rested on the slice's SIGNOFF PASS (slice-signoff-3, and slice-signoff-5 on its new tree), the top's SIGNOFF OPEN with only the `tool:` row of the RTL comparison (top-signoff-10, again in top-signoff-11), coverage over 90% at both levels, and the own scripts in `make signoff`; none of the open items above calls for another RTL change. The outlines are frozen with it: the slice die is 147.258 x 103.68 um at 56.0% utilization routed (slice-signoff-3, check-utilization), and the top die 635.8 x 342.36 um with 11.958 um channels (top-route-9, unchanged in top-route-11).
+The RTL of both levels was frozen as last changed in ca736e0. From there on, a change to `rtl/` names in its commit the reason that calls for it: a report of a run, a finding of the design review, or a failing test. The slice's RTL is unchanged since. The top's RTL changed twice: in 19d5d4d for five faults at its ports, and in e14b8e8 for the fill's look in the cycle of a park request, each with a bench run that fails before the change (`runs/top_rtl_faults.rst`). The freeze rested on the slice's SIGNOFF PASS (slice-signoff-3, and slice-signoff-5 on its new tree), the top's SIGNOFF OPEN with only the `tool:` row of the RTL comparison (top-signoff-10, again in top-signoff-11), coverage over 90% at both levels, and the own scripts in `make signoff`; none of the open items above calls for another RTL change. The outlines are frozen with it: the slice die is 147.258 x 103.68 um at 56.0% utilization routed (slice-signoff-3, check-utilization), and the top die 635.8 x 342.36 um with 11.958 um channels (top-route-9, unchanged in top-route-11).
