@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and its new layout is not finished; flat timing across the slice boundary missed by 27.1 ps on the last finished layout.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). The top is therefore being laid out again. clean-4 (`runs/top_route16.rst`) stalled in its detailed route on M6 over the third activation SRAM. clean-5 (`runs/top_route17.rst`), on another new machine, rebuilt the slice to SIGNOFF PASS again (29 checks, every recorded figure equal to slice-signoff-5) and traced the stall to the placement: about 1,880 nets span that SRAM, and the placer had split the state mover across it. Since 77aa016 the flow fences the state mover and the state-access unit between the second and third SRAM during global placement. With the fence, the clock tree needs 453 hold buffers instead of 2,724 and the global route ends without overflow after 12 extra passes instead of 15. That was run in a trial folder, whose placement the flow's own placement then matched cell for cell, and the trial's detailed route then ended with no violation after 7 passes in 54.2 minutes, where clean-4's had 178 left after nineteen. The post-route stage, the mend, the views, the top's sign-off run and the own scripts have not run on the mended top. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and no layout of that RTL is finished; every finished layout of the top (top-route-14, release 1.0 at 6537667) carries the RTL of ca736e0, without these mends.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). Four of these faults are serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops), and they are in every finished layout of the top until the new one is signed off. The top is therefore being laid out again. clean-4 (`runs/top_route16.rst`) stalled in its detailed route on M6 over the third activation SRAM. clean-5 (`runs/top_route17.rst`) traced the stall to the placement: about 1,880 nets span that SRAM, and the placer had split the state mover across it. Since 77aa016 the flow fences the state mover and the state-access unit between the second and third SRAM during global placement; in a trial folder the fenced placement's detailed route ended with no violation after 7 passes in 54.2 minutes. clean-6 and clean-7 (`runs/top_route18.rst`) ran the flow from an empty build folder on two new machines. Both rebuilt the slice to SIGNOFF PASS with every recorded figure equal to slice-signoff-5. clean-7 ran the top's own fenced placement and clock tree in the build, with the same figures as the trial, and its global route was running at this README's commit. The post-route stage, the mend, the views, the top's sign-off run, the gate-level runs and the own scripts have not run on the mended top, because the chain from an empty build folder is longer than a session on these machines. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Each figure comes from the run named in the last column. The run records are in 
 |---|---|---|---|
 | full-batch timestep | at most 529,531 cycles at 16 lanes, in proportion at 8 | 1,054,691 cycles at 8 lanes (limit 1,059,062). A build with 16 lanes misses: 530,411 cycles in its first full-batch timestep, 880 over, and 529,478 in its second. The bench's `timestep_cycles_at_16_lanes` (527,345) is the 8-lane figure scaled, not a measurement | bench test=workload in top-signoff-14; lanes16-workload-1 (`runs/lanes16_throughput.rst`) |
 | lanes per slice | 8 to 24, the count nearest 24,000 cells | 8 lanes: 23,536 cells at synthesis (32,928 at 16) | slice-synth-8, c2d06bc |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; rebuilt from empty in clean-4 and clean-5, SIGNOFF PASS again with every recorded figure equal | slice-signoff-5 on slice-route-5, flow of f45d5d5; clean-4 slice at e14b8e8, clean-5 slice at 754fd2b |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; rebuilt from empty in clean-4 to clean-7, SIGNOFF PASS again each time with every recorded figure equal | slice-signoff-5 on slice-route-5, flow of f45d5d5; clean-4 slice at e14b8e8, clean-5 at 754fd2b, clean-6 at f53286a, clean-7 at 424ae7f |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the same database; SIGNOFF OPEN in clean-2, where only the RTL comparison failed, on its `tool:` row | top-signoff-14b on top-route-14, fd0e7df; clean-2 |
 | release 1.0 | `signoff run --release` at both levels, nothing open | slice SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on the RTL comparison alone beside another run (release-top-1), SIGNOFF PASS with 30 checks alone (release-top-2) | release-slice-1, release-top-1, release-top-2 at 6537667 |
 | clean rebuild | one `make signoff` from an empty build folder | ran to its end in 235.6 min: slice SIGNOFF PASS, top SIGNOFF OPEN on the RTL comparison's `tool:` row, flat timing FAIL; the top's final database equals top-route-14's byte for byte | clean-2 at 6537667 |
