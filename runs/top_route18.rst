@@ -89,6 +89,40 @@ clean-7: top
    * - report of the clock tree
      - 1.1
      -
+   * - global route and its repairs
+     - 62.8
+     - no overflow after 12 extra passes (router 35.6 minutes), 1,576,020 um;
+       after the stage's slew and hold repair setup -13.24 ps (TNS
+       -20.15 ps) and hold +20.01 ps, as fence-e2
+   * - detailed route
+     - over 96
+     - 20,057 violations after the first pass (49.2 minutes), as fence-e2;
+       the second pass was at 70% with 6,727 violations after 46 minutes
+       when the round ended
 
-The placement and the clock tree repeat clean-5's placement and fence-e2's
-clock tree in every figure read here.
+The placement, the clock tree and the global route repeat clean-5's
+placement and fence-e2's clock tree and global route in every figure read
+here, so the flow's own stages give the trial's database.
+
+Where it stopped
+----------------
+
+The round ended with the top's detailed route in its second pass, about
+five and a half hours after the slice's synthesis started, and its
+database went with the session. The post-route stage, the mend, the final
+and views stages, the top's sign-off run, flat timing and IR, the
+gate-level runs and the own scripts did not run on the mended top, so its
+timing after extraction is still not known.
+
+From these stage times, the chain from an empty build folder on this
+machine is about ten hours: the 84 minutes of the slice, about four hours
+of the top up to its detailed route, its detailed route (fence-e2's took
+54.2 minutes at 14 threads on a faster machine, this one 49 minutes for
+its first pass alone), and then the post-route stage (44 to 119 minutes
+on earlier runs), the mend (about 65), the final stage with views (about
+15) and the top's sign-off run (about 40), each likely longer here. That
+is longer than a session, and every session so far has started on a new
+machine with an empty build folder.
+
+No picture was drawn, since the placement is fence-e2's, which
+``top_route17.png`` shows.

@@ -6,7 +6,7 @@ Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LS
 
 The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and no layout of that RTL is finished; every finished layout of the top (top-route-14, release 1.0 at 6537667) carries the RTL of ca736e0, without these mends.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). Four of these faults are serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops), and they are in every finished layout of the top until the new one is signed off. The top is therefore being laid out again. clean-4 (`runs/top_route16.rst`) stalled in its detailed route on M6 over the third activation SRAM. clean-5 (`runs/top_route17.rst`) traced the stall to the placement: about 1,880 nets span that SRAM, and the placer had split the state mover across it. Since 77aa016 the flow fences the state mover and the state-access unit between the second and third SRAM during global placement; in a trial folder the fenced placement's detailed route ended with no violation after 7 passes in 54.2 minutes. clean-6 and clean-7 (`runs/top_route18.rst`) ran the flow from an empty build folder on two new machines. Both rebuilt the slice to SIGNOFF PASS with every recorded figure equal to slice-signoff-5. clean-7 ran the top's own fenced placement and clock tree in the build, with the same figures as the trial, and its global route was running at this README's commit. The post-route stage, the mend, the views, the top's sign-off run, the gate-level runs and the own scripts have not run on the mended top, because the chain from an empty build folder is longer than a session on these machines. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and no layout of that RTL is finished; every finished layout of the top (top-route-14, release 1.0 at 6537667) carries the RTL of ca736e0, without these mends.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). Four of these faults are serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops), and they are in every finished layout of the top until the new one is signed off. The top is therefore being laid out again. clean-4 (`runs/top_route16.rst`) stalled in its detailed route on M6 over the third activation SRAM. clean-5 (`runs/top_route17.rst`) traced the stall to the placement: about 1,880 nets span that SRAM, and the placer had split the state mover across it. Since 77aa016 the flow fences the state mover and the state-access unit between the second and third SRAM during global placement; in a trial folder the fenced placement's detailed route ended with no violation after 7 passes in 54.2 minutes. clean-6 and clean-7 (`runs/top_route18.rst`) ran the flow from an empty build folder on two new machines. Both rebuilt the slice to SIGNOFF PASS with every recorded figure equal to slice-signoff-5. clean-7 ran the top's own fenced placement, clock tree and global route in the build, with the same figures as the trial (no overflow after 12 extra passes). Its detailed route had 20,057 violations after the first pass, as the trial's, and was in its second pass when this round ended. The post-route stage, the mend, the views, the top's sign-off run, the gate-level runs and the own scripts have not run on the mended top, because the chain from an empty build folder is longer than a session on these machines. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
 
 ## Targets and results
 
@@ -84,8 +84,8 @@ Keep `build/` as a link to a folder outside the checkout.
 
 The top's figures come from top-route-14, top-signoff-14 and top-signoff-14b: top-route-13 (`make views-top` at 12 threads from the files of 927d332, RTL as last changed in ca736e0, synthesis and placement of top-route-12 from 963f82f) with its mend, final and views stages run again by `make views-top` at 8 threads from fd0e7df. The slice's figures come from slice-route-5 and slice-signoff-5 (`make views-slice` and `make signoff-slice` at 6 to 8 threads, flow of f45d5d5). clean-2 rebuilt both from an empty build folder at 6537667 to the same databases, and its sign-off runs and own scripts gave the same figures (`runs/release.rst`).
 
-- The mended top RTL (19d5d4d and e14b8e8) has no finished layout. clean-4's detailed route stalled near 490 violations and then came down slowly to 178 after nineteen passes, on M6 over the third activation SRAM, which blocks M1 to M4. clean-5 found 1,876 placed nets spanning that SRAM, 311 of them from a state mover that the placer had split across it, and added the placement fence of 77aa016 (`runs/top_route17.rst`). The fence cut the full M6 gcells where clean-4 stalled from 280 to 88 in a trial global route, but it leaves about 1,840 nets across the SRAM, most of them from the activation columns and the state-access unit, so the spine cut stays near its capacity, though the trial's detailed route ended clean in 7 passes. Less M5 to M7 capacity (0.15) did not converge in the global route. The layout of clean-3 was lost with its machine before its mend ended. Its mend had left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts such registers is not known. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
-- From an empty build folder the whole flow takes about eight hours or more, longer than one working session on a fresh machine. In clean-5 the slice took 57 minutes and its sign-off 14 at three threads, and the top's synthesis, floorplan, placement, gate and clock tree 1.9, 1.8, 12.7, 5.0 and 18.6 minutes. The fenced trial's global route took 27.9 minutes. In clean-3 the top's detailed route, post-route stage and mend took 133.5, 119 and over 60 minutes, against 43.2, 44.1 and 65.4 on top-route-13 and -14, whose derating of M4 to M7 was 0.15. Every result is rebuilt from committed files by `make`, and the stages are stamped by their inputs' content, so a build folder that survives resumes at the first stage whose inputs changed.
+- The mended top RTL (19d5d4d and e14b8e8) has no finished layout. clean-4's detailed route stalled near 490 violations and then came down slowly to 178 after nineteen passes, on M6 over the third activation SRAM, which blocks M1 to M4. clean-5 found 1,876 placed nets spanning that SRAM, 311 of them from a state mover that the placer had split across it, and added the placement fence of 77aa016 (`runs/top_route17.rst`). The fence cut the full M6 gcells where clean-4 stalled from 280 to 88 in a trial global route, but it leaves about 1,840 nets across the SRAM, most of them from the activation columns and the state-access unit, so the spine cut stays near its capacity, though the trial's detailed route ended clean in 7 passes. Less M5 to M7 capacity (0.15) did not converge in the global route. In clean-7 (`runs/top_route18.rst`) the flow's own placement, clock tree and global route gave the trial's figures (no overflow after 12 extra passes, setup -13.2 ps and hold +20.0 ps after the global route's repair), and its detailed route had 20,057 violations after its first pass, as the trial's, and was in its second pass when this round ended. The layout of clean-3 was lost with its machine before its mend ended. Its mend had left two activation-column registers 48.8 and 52.7 ps late at FF against the 45.5 ps port window, and whether sign-off counts such registers is not known. Until the top's layout ends and its `make signoff` runs through, no top sign-off, gate-level run, own script or figure of the top in this README describes the mended RTL.
+- From an empty build folder the whole flow takes longer than one working session on a fresh machine, and each session so far has started on a new machine with an empty build folder. On the 2.0 GHz machine of clean-7, `make views-slice` took 84 minutes at 14 threads and the slice's sign-off 29 minutes at 3 threads beside the top; the top's floorplan, placement, placement gate and report, clock tree and global route took 5.4, 39.0, 10.0, 34.0 and 62.8 minutes at 12 threads, and its detailed route's first pass alone 49.2 minutes, so the top reached its detailed route about four hours after the slice's synthesis started (`runs/top_route18.rst`). In clean-5 the same stages up to the clock tree took about half as long. In clean-3 the top's detailed route, post-route stage and mend took 133.5, 119 and over 60 minutes, against 43.2, 44.1 and 65.4 on top-route-13 and -14, and the top's sign-off run takes about 40 minutes. Every result is rebuilt from committed files by `make`, and the stages are stamped by their inputs' content, so a build folder that survives resumes at the first stage whose inputs changed.
 - A build with 16 lanes misses the throughput goal in its first full-batch timestep: 530,411 cycles against 529,531, because unit 0 waits 937 cycles for its first tiles; the second takes 529,478 (lanes16-workload-1, and lanes16-bench-3 on the mend). The delivered 8-lane build meets it. `make synth-slice-lanes8` still edits `LANES = 16` to 8 in a package that already says 8, so it synthesizes the delivered lane count again. The bench's 1% check fails a timestep of exactly the limit (529,531 cycles at 16 lanes), a fraction of a cycle stricter than the goal, which no measured figure reaches.
 - The new top runs leave some outcomes unchecked (`runs/top_rtl_faults.rst`, Not checked). The interface does not say when a status packet takes its free-slot count, so the bench holds a count within 200 cycles of a slot change only to a range, and four status packets of `traffic` and `queue` skip the field.
 - The top's RTL comparison passes only when the check ends its first read in time. The check proved with its first read in top-signoff-13, -14 and -14b, and fails in its second, register-merging read, on 27 outputs in cycle 0 only, when a loaded machine slows the first read (top-signoff-13r, clean-2 and release-top-1, each with another sign-off run or a CI rehearsal beside it). Its `tool:` row stays in `signoff/pending`.
