@@ -2,11 +2,13 @@
 
 Herse-LSTM is a batched LSTM engine in ASAP7 at 1.1 GHz. It runs one 512-unit LSTM layer for up to 32 utterance streams in lockstep, with INT8 weights and activations and a 16-bit cell state. Eight copies of the hardened gate slice `herse_slice` (64 hidden units, 8 MAC lanes and four SRAMs each) sit in two rows around the scheduler top `herse_top`. The top fetches weight tiles over a 256-bit AXI4 master, keeps every stream's input and hidden vector in four 256x256 SRAMs, and broadcasts one activation word a cycle to all slices.
 
-![top routed](runs/top_route14.png)
+![top routed](runs/top_route19.png)
 
-The picture shows the final top of the database of record, top-route-14 in `runs/README.rst`, with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
+The picture shows the final top of clean-8 (`runs/top_route19.rst`), with its cells coloured by unit and without fill, tap and decap cells. The eight slices appear as abstracts, with the spine and its four activation SRAMs between the rows, the NoC side at the west end and the stream ports at the east end.
 
-**Status: not signed off. The top's RTL changed in 19d5d4d and e14b8e8, and no layout of that RTL is finished; every finished layout of the top (top-route-14, release 1.0 at 6537667) carries the RTL of ca736e0, without these mends.** Six faults of the top's RTL at the feature stream, the end of a slot and the fill's look are mended, five in 19d5d4d and the fill's look in the cycle of a park request in e14b8e8. Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). Four of these faults are serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops), and they are in every finished layout of the top until the new one is signed off. The top is therefore being laid out again. clean-4 (`runs/top_route16.rst`) stalled in its detailed route on M6 over the third activation SRAM. clean-5 (`runs/top_route17.rst`) traced the stall to the placement: about 1,880 nets span that SRAM, and the placer had split the state mover across it. Since 77aa016 the flow fences the state mover and the state-access unit between the second and third SRAM during global placement; in a trial folder the fenced placement's detailed route ended with no violation after 7 passes in 54.2 minutes. clean-6 and clean-7 (`runs/top_route18.rst`) ran the flow from an empty build folder on two new machines. Both rebuilt the slice to SIGNOFF PASS with every recorded figure equal to slice-signoff-5. clean-7 ran the top's own fenced placement, clock tree and global route in the build, with the same figures as the trial (no overflow after 12 extra passes). Its detailed route had 20,057 violations after the first pass, as the trial's, and was in its second pass when this round ended. The post-route stage, the mend, the views, the top's sign-off run, the gate-level runs and the own scripts have not run on the mended top, because the chain from an empty build folder is longer than a session on these machines. The figures below for the top come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top. `make signoff` passes a level only on SIGNOFF PASS. On release 1.0, `make signoff` (clean-2) gave SIGNOFF OPEN at the top, where the RTL comparison failed on its `tool:` row in its second read, and flat timing failed by 27.1 ps, because the slice's Liberty view is optimistic at every slice input by 8 to 85 ps (slice-pins-1, `runs/slice_pins.rst`). The `signoff run --release` of each level passed when run alone (release-slice-1, release-top-2).
+**Status: not signed off. The mended top has a finished layout (clean-8), and its `signoff run` had passed every check that had ended (slack 72 of 72, LVS, electrical, bench) when this commit was made, with DRC, the gate-level bench, mutants, the RTL comparison and power still running.**
+
+The top's RTL changed in 19d5d4d and e14b8e8, which mend six faults at the feature stream, the end of a slot and the fill's look, four of them serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops). Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). clean-8 (`runs/top_route19.rst`) laid out that RTL with the flow of da1b958 from an empty build folder, every stage started by `make`: the slice again to SIGNOFF PASS with every recorded figure equal to slice-signoff-5, then the top with the placement fence of 77aa016 through its detailed route (no violation after 7 passes), the post-route stage, the mend, the final stage and the views. Earlier layouts of the top (top-route-14, release 1.0 at 6537667, RTL of ca736e0) carry the faults and are superseded by this one. `make signoff` passes a level only on SIGNOFF PASS.
 
 ## Targets and results
 
