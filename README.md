@@ -8,7 +8,7 @@ The picture shows the final top of clean-8 (`runs/top_route19.rst`), with its ce
 
 **Status: not signed off. The mended top has a finished layout (clean-8), and its `signoff run` had passed every check that had ended (slack 72 of 72, LVS, electrical, bench) when this commit was made, with DRC, the gate-level bench, mutants, the RTL comparison and power still running.**
 
-The top's RTL changed in 19d5d4d and e14b8e8, which mend six faults at the feature stream, the end of a slot and the fill's look, four of them serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops). Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). clean-8 (`runs/top_route19.rst`) laid out that RTL with the flow of da1b958 from an empty build folder, every stage started by `make`: the slice again to SIGNOFF PASS with every recorded figure equal to slice-signoff-5, then the top with the placement fence of 77aa016 through its detailed route (no violation after 7 passes), the post-route stage, the mend, the final stage and the views. Earlier layouts of the top (top-route-14, release 1.0 at 6537667, RTL of ca736e0) carry the faults and are superseded by this one. `make signoff` passes a level only on SIGNOFF PASS.
+The top's RTL changed in 19d5d4d and e14b8e8, which mend six faults at the feature stream, the end of a slot and the fill's look, four of them serious (frames lost, a fill that reads a parked stream's area before its park spill, an engine that stops). Each has a bench run that fails on the RTL before its mend and passes after it, at 8 and at 16 lanes (`runs/top_rtl_faults.rst`). clean-8 (`runs/top_route19.rst`) laid out that RTL with the flow of da1b958 from an empty build folder, every stage started by `make`: the slice again to SIGNOFF PASS with every recorded figure equal to slice-signoff-5, then the top with the placement fence of 77aa016 through its detailed route (no violation after 7 passes), the post-route stage, the mend, the final stage and the views. Earlier layouts of the top (top-route-14, release 1.0 at 6537667, RTL of ca736e0) carry the faults and are superseded by this one. The figures below for the top still come from top-route-14 and release 1.0 (`runs/release.rst`), whose RTL is the one before 19d5d4d, so they do not describe the mended top; clean-8's figures are in `runs/top_route19.rst`. `make signoff` passes a level only on SIGNOFF PASS.
 
 ## Targets and results
 
