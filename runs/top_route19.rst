@@ -121,3 +121,75 @@ flow's final report (``6_finish.rpt``) reads:
   shift path from the scan chain, 8 ps of hold uncertainty);
 - slew: one violation, ``u_slice[3]/act_data[6]`` at 322.59 ps against
   the 320 ps that the final SDC carries.
+
+Sign-off runs and own scripts
+-----------------------------
+
+Each ran on clean-8's final databases, in the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make check-four-state``
+     - PASS: slice 19 signals, top 361 signals, 0 unknown after reset
+   * - ``make check-scan-shift``
+     - PASS: slice 2 chains of 1,496 flops; top 17 chains of 1,433 to
+       2,088 flops, 34,832 of 34,854 flops on chains
+   * - ``make check-vt-share``
+     - PASS: slice 20.0%, top 16.6% (10,961 of 66,025), engine 19.2%
+   * - ``make check-utilization``
+     - PASS: slice 55.9%, channels at most 11.958 um
+   * - ``make check-bist-gate``
+     - PASS: 5 runs, 36 SRAMs
+   * - ``make check-clock-tree``
+     - PASS: through the hierarchy 496.8 to 565.8 ps and 69.0 ps of skew
+       at SS, 389.0 to 448.6 ps and 59.6 ps at TT, 318.7 to 391.8 ps and
+       73.1 ps at FF; slice pins at 280.2 to 293.5 ps at SS (share 280 ps)
+   * - ``make check-flat-timing``, func at SS
+     - PASS: setup +1.3 ps, hold +11.1 ps
+   * - ``make check-flat-timing``, func at FF
+     - FAIL: hold -2.0 ps at ``slice_loaded[5]`` (D), out of
+       ``u_slice[5]``; setup +231.8 ps
+   * - ``make check-flat-timing``, shift at SS
+     - PASS: setup +568.2 ps, hold +32.1 ps
+   * - ``make check-flat-timing``, shift at FF
+     - FAIL: hold -2.0 ps, as func at FF
+   * - ``make check-flat-timing``, bist at SS and FF
+     - not finished when the round ended
+   * - ``make check-flat-ir``
+     - not run: the round ended first
+   * - ``make signoff-top NUM_CORES=12``
+     - not ended when the round ended, 42 minutes after its start. Passed
+       by then: lock, size, placement, structure, equiv, design, crossings,
+       grid, bench (16 of 16), electrical (19 of 19), parasitics, slack (72
+       of 72), corners, coverage, LVS, exceptions, clocks, constrained,
+       sdc, macros and power. Still running: DRC, routing, the gate-level
+       bench on the final netlist, mutants and the RTL comparison
+
+Worst slack in the sign-off run's timing reports (``timing/MODE/CORNER``),
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS, TT, FF
+     - hold SS, TT, FF
+   * - func, bist
+     - +0.8, +182.7, +228.8
+     - +25.9, +19.1, +5.0
+   * - shift
+     - +68.0, +276.5, +391.5
+     - +25.9, +19.1, +5.0
+
+The flat hold miss lies on a path out of a slice, which the top's
+sign-off times through the slice's Liberty view and reads with 7 ps more
+slack. Its mend is a hold buffer ahead of ``slice_loaded[5]`` by the
+post-route ECO, then a route, final stage and sign-off run, about an hour
+and a half on this machine; it was not started.
+
+The picture ``top_route19.png`` shows the final top (``scripts/layout_png.py
+--scale 2`` on ``6_final.odb``), cells coloured by unit, without fill, tap
+and decap cells.
